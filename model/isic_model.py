@@ -119,10 +119,10 @@ def engine(frame, inverse):
         upper_imag = imag[:, 0] + imag[:, 1]
         lower_imag = imag[:, 0] - imag[:, 1]
         if stage % 2 == 0:
-            upper_real = (upper_real + 1) >> 1
-            lower_real = (lower_real + 1) >> 1
-            upper_imag = (upper_imag + 1) >> 1
-            lower_imag = (lower_imag + 1) >> 1
+            upper_real = sat16((upper_real + 1) >> 1)
+            lower_real = sat16((lower_real + 1) >> 1)
+            upper_imag = sat16((upper_imag + 1) >> 1)
+            lower_imag = sat16((lower_imag + 1) >> 1)
         else:
             upper_real = sat16(upper_real)
             lower_real = sat16(lower_real)

@@ -44,8 +44,8 @@ def scalar_engine(frame, inverse):
                 upper = [a[0] + c[0], a[1] + c[1]]
                 lower = [a[0] - c[0], a[1] - c[1]]
                 if stage % 2 == 0:
-                    upper = [(v + 1) >> 1 for v in upper]
-                    lower = [(v + 1) >> 1 for v in lower]
+                    upper = [sat((v + 1) >> 1) for v in upper]
+                    lower = [sat((v + 1) >> 1) for v in lower]
                 else:
                     upper = [sat(v) for v in upper]
                     lower = [sat(v) for v in lower]
