@@ -174,10 +174,10 @@ module isic_reg_port (
     end
   end
 
+  // Read data keep no reset: an acknowledge still in the host's synchronizer when the core is reset
+  // must carry the value that was read, not a cleared one.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rdata_held <= 32'h0;
-    end else if (core_state == CORE_ACCESS && access_done) begin
+    if (core_state == CORE_ACCESS && access_done) begin
       rdata_held <= access_rdata;
     end
   end

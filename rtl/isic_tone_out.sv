@@ -1,7 +1,8 @@
 // Tone output: FFT outputs of the engine through a FIFO to the tone stream.
 // The FIFO stores only the data, because tones of a frame always leave in position order and
-// the tone index and tlast follow from a position count at the output. The output register is
-// loaded with m_tone_tready as its enable, which is the only logic behind that input.
+// the tone index and tlast follow from a position count at the FIFO head. A spare register beside
+// the output register lets the FIFO pop on registered state alone, so m_tone_tready only selects
+// what the output and spare registers load.
 module isic_tone_out #(
   parameter int DEPTH = 48,
   parameter int ENGINE_LATENCY = 24
@@ -41,11 +42,13 @@ module isic_tone_out #(
   logic                    pop;
   logic                    tone_valid;
   logic                    transfer;
+  logic                    spare_valid;
+  logic                    output_free;
 
   assign push = eng_valid & (eng_tag[2:1] == KIND_FFT);
   assign m_tone_tvalid = tone_valid & ifc_enable;
   assign transfer = m_tone_tvalid & m_tone_tready;
-  assign pop = count != '0 && (!tone_valid || transfer);
+  assign pop = count != '0 && !spare_valid;
 
   // Entries are selected by compare, so a pointer value past DEPTH - 1 selects nothing.
   always_ff @(posedge clk) begin
@@ -83,33 +86,56 @@ module isic_tone_out #(
     end
   end
 
-  // output register and position count
+  // output and spare registers
   logic [11:0] position;
+  logic [11:0] head_user;
+  logic        head_last;
+  logic [31:0] spare_data;
+  logic [11:0] spare_user;
+  logic        spare_last;
+
+  assign output_free = !tone_valid || transfer;
+  assign head_last = position == 12'd4095;
+
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      head_user[b] = position[11 - b];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (output_free && spare_valid) begin
+      m_tone_tdata <= spare_data;
+      m_tone_tuser <= spare_user;
+      m_tone_tlast <= spare_last;
+    end else if (output_free && pop) begin
       m_tone_tdata <= head;
+      m_tone_tuser <= head_user;
+      m_tone_tlast <= head_last;
+    end
+    if (!output_free && pop) begin
+      spare_data <= head;
+      spare_user <= head_user;
+      spare_last <= head_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tone_valid <= 1'b0;
+      spare_valid <= 1'b0;
       position <= '0;
-      m_tone_tuser <= '0;
-      m_tone_tlast <= 1'b0;
       tone_symbol_done <= 1'b0;
     end else begin
       tone_symbol_done <= transfer & m_tone_tlast;
       if (pop) begin
-        tone_valid <= 1'b1;
         position <= position + 12'd1;
-        for (int b = 0; b < 12; b++) begin
-          m_tone_tuser[b] <= position[11 - b];
-        end
-        m_tone_tlast <= position == 12'd4095;
-      end else if (transfer) begin
-        tone_valid <= 1'b0;
+      end
+      if (output_free) begin
+        tone_valid <= spare_valid | pop;
+        spare_valid <= 1'b0;
+      end else if (pop) begin
+        spare_valid <= 1'b1;
       end
     end
   end
