@@ -1,0 +1,117 @@
+# Build of the isic block
+
+BUILD := build/isic
+THREADS ?= 8
+RTL_FILES := rtl/isic_pkg.sv $(filter-out rtl/isic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+# Content keys
+# A stage runs again when the hash of its inputs, its own recipe or the tool versions change, not when a
+# file is only touched. The recipe text stands in for the include file, which other stages share.
+define content_key
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(2))
+	@{ $(TOOL_VERSIONS); sha256sum $(1) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+#### Synthesis
+
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/isic_func.sdc constraints/isic_common.sdc
+
+.PHONY: synth slvt-share acc-loop
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.key: FORCE
+	$(call content_key,$(SYNTH_INPUTS),$(value run_synthesis))
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	$(run_synthesis)
+
+slvt-share: $(BUILD)/synth.v
+	python3 scripts/slvt_share.py $<
+
+acc-loop: $(BUILD)/synth.v
+	$(run_acc_loop_check)
+
+#### Equivalence
+
+EQUIVALENCE_INPUTS = $(BUILD)/synth.v $(RTL_FILES) tools/equivalence/isic.yaml.in
+
+.PHONY: equivalence
+equivalence: $(BUILD)/equivalence.pass
+
+$(BUILD)/equivalence.key: $(BUILD)/synth.v FORCE
+	$(call content_key,$(EQUIVALENCE_INPUTS),$(value run_equivalence))
+
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.key
+	@rm -f $@
+	$(run_equivalence)
+	cp $< $@
+
+#### Layout
+
+LAYOUT_COMMON = flow/settings.tcl flow/report.tcl constraints/isic_func.sdc constraints/isic_common.sdc
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.key $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(BUILD)/place.key $(LAYOUT_COMMON) flow/cts.tcl
+ROUTE_INPUTS = $(BUILD)/cts.key $(LAYOUT_COMMON) flow/route.tcl
+
+# Layout stages are keyed like the others, with the layout tool's version; each key holds the key of
+# the stage before it, so a change reruns its own stage and those after it.
+define layout_key
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(2))
+	@{ $(LAYOUT_VERSION); sha256sum $(1) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: floorplan place cts route check-floorplan picture early
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+
+$(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
+	$(call layout_key,$(FLOORPLAN_INPUTS),$(value run_layout))
+
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.key
+	$(call run_layout,flow/floorplan.tcl,floorplan)
+	cat $(BUILD)/reports/floorplan_outline.txt
+
+$(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
+	$(call layout_key,$(PLACE_INPUTS),$(value run_layout))
+
+$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.key
+	$(call run_layout,flow/place.tcl,place)
+	cat $(BUILD)/reports/place.txt
+
+$(BUILD)/cts.key: $(BUILD)/place.odb FORCE
+	$(call layout_key,$(CTS_INPUTS),$(value run_layout))
+
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.key
+	$(call run_layout,flow/cts.tcl,cts)
+	cat $(BUILD)/reports/cts.txt
+
+$(BUILD)/route.key: $(BUILD)/cts.odb FORCE
+	$(call layout_key,$(ROUTE_INPUTS),$(value run_layout))
+
+$(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.v &: $(BUILD)/route.key
+	$(call run_layout,flow/route.tcl,route)
+	cat $(BUILD)/reports/route.txt
+
+check-floorplan: $(BUILD)/place.def
+	CHECK_DEF=$(BUILD)/place.def CHECK_NETLIST=$(BUILD)/synth.v ISIC_BUILD_DIR=$(abspath $(BUILD)) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/logs/check_floorplan.log; exit $$status
+
+picture: $(BUILD)/place.png
+
+$(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ ISIC_BUILD_DIR=$(abspath $(BUILD)) \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+
+early: $(BUILD)/place.def
+	signoff run signoff/isic.toml --early $(BUILD)/place.def

@@ -1,0 +1,47 @@
+# Routing of isic: global and detailed routing, fill, extraction
+source [file join [file dirname [info script]] settings.tcl]
+
+# Design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_corner_libraries
+read_db $build_dir/cts.odb
+# Scan enable and test mode are left free, so that the shift paths are timed and get hold repair too.
+set ::env(ISIC_TEST_PINS_FREE) 1
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global routing
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed routing
+detailed_route -output_drc $report_dir/route.drc.rpt -verbose 0
+
+# Fill
+filler_placement $fill_cells
+global_connect
+
+# Reports
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source $flow_dir/report.tcl
+write_report route
+
+# Results
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+write_verilog $build_dir/route.v

@@ -1,0 +1,488 @@
+# Floorplan and scan check of a placed isic, run by openroad in CI.
+# CHECK_DEF names the placed DEF and CHECK_NETLIST the synthesized netlist.
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+# Targets
+set target_utilization 53.0
+set utilization_tolerance 0.5
+set target_aspect 2.0
+set aspect_tolerance 0.02
+set min_channel 16.0
+set min_edge_clearance 30.0
+# A flush macro may stand back by up to one M3 and M5 track period to set its pin phase.
+set flush_tolerance 0.15
+set top_signal_layer M7
+set max_tap_distance 30.0
+set target_chains 8
+set max_scan_enable_fanout 32
+set port_edges {
+  s_smp_* left
+  s_tap_* left
+  s_dec_first_* left
+  s_dec_final_* left
+  m_tone_* right
+  reg_* top
+  clk bottom
+  rst_n bottom
+  scan_* bottom
+  test_mode bottom
+}
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+proc um {value} { ord::dbu_to_microns $value }
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# Outline
+set aspect [expr {$core_width / $core_height}]
+verdict outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+  [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+
+# Starting utilization: synthesized cells and macros over the core
+set synthesized_area 0.0
+set netlist [open $::env(CHECK_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line unused name]} {
+    set master [$db findMaster $name]
+    if {$master ne "NULL"} {
+      set synthesized_area [expr {$synthesized_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+}
+close $netlist
+set utilization [expr {100.0 * $synthesized_area / $core_area}]
+verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "%.2f%% of the core (cells and macros of the netlist, %.1f um2)" $utilization $synthesized_area]
+verdict utilization_setting [expr {abs(100.0 * $core_utilization - $target_utilization) < 1e-6}] \
+  "flow setting $core_utilization"
+
+# Macros: orientation, core edges, spacing and pin channels
+# A macro with another macro between it and an edge is held to the spacing rule instead.
+# The pins of every macro are on its west edge in R0, so MY turns them east; no other orientation is allowed.
+set problems {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    lappend problems "[$inst getName] is $orient"
+  }
+}
+verdict macro_orientation [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros in R0 or MY"}]
+
+set problems {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach {edge distance} [list \
+      west [um [expr {[$box xMin] - [$core xMin]}]] east [um [expr {[$core xMax] - [$box xMax]}]] \
+      south [um [expr {[$box yMin] - [$core yMin]}]] north [um [expr {[$core yMax] - [$box yMax]}]]] {
+    switch $edge {
+      west { set strip [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]] }
+      east { set strip [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]] }
+      south { set strip [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]] }
+      north { set strip [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]] }
+    }
+    lassign $strip x1 y1 x2 y2
+    set shielded 0
+    foreach other $macros {
+      set o [$other getBBox]
+      if {$other ne $inst && [$o xMin] < $x2 && [$o xMax] > $x1 && [$o yMin] < $y2 && [$o yMax] > $y1} {
+        set shielded 1
+      }
+    }
+    if {$shielded} continue
+    if {$distance < -$flush_tolerance} {
+      lappend problems "[$inst getName] is outside the core on the $edge"
+    } elseif {$distance > $flush_tolerance && $distance < $min_edge_clearance} {
+      lappend problems [format "%s is %.2f um from the %s edge" [$inst getName] $distance $edge]
+    }
+  }
+}
+verdict macro_core_edges [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "every macro flush or at least $min_edge_clearance um from each edge"}]
+
+set problems {}
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set b [$second getBBox]
+    set gap_x [um [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
+    set gap_y [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap < 0} {
+      lappend problems "[$first getName] overlaps [$second getName]"
+    } elseif {$gap > 0.001 && $gap < $min_channel} {
+      lappend problems [format "%s and %s are %.2f um apart" [$first getName] [$second getName] $gap]
+    }
+  }
+}
+verdict macro_spacing [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "macros abut or leave at least $min_channel um"}]
+
+# In front of each pin edge a channel of min_channel must be free of other macros and inside the core.
+set problems {}
+set channels 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set depth [ord::microns_to_dbu $min_channel]
+  if {[$inst getOrient] eq "MY"} {
+    set channel [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+  } else {
+    set channel [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  lassign $channel x1 y1 x2 y2
+  if {$x1 < [$core xMin] || $x2 > [$core xMax]} {
+    lappend problems "the pins of [$inst getName] face the core edge"
+    continue
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set o [$other getBBox]
+    if {[$o xMin] < $x2 && [$o xMax] > $x1 && [$o yMin] < $y2 && [$o yMax] > $y1} {
+      lappend problems "the pin channel of [$inst getName] holds [$other getName]"
+    }
+  }
+  incr channels
+}
+verdict pin_channels [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "$channels pin edges face at least $min_channel um of free core"}]
+
+# Channels between two macros carry a soft placement blockage.
+set problems {}
+set covered 0
+foreach first $macros {
+  if {[$first getOrient] ne "MY"} continue
+  set a [$first getBBox]
+  foreach second $macros {
+    if {[$second getOrient] ne "R0"} continue
+    set b [$second getBBox]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    if {$gap <= 0 || [um $gap] > 2 * $min_channel} continue
+    if {[$b yMax] <= [$a yMin] || [$b yMin] >= [$a yMax]} continue
+    set found 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$blockage isSoft] && [$area xMin] <= [$a xMax] && [$area xMax] >= [$b xMin]} {
+        set found 1
+      }
+    }
+    if {$found} {
+      incr covered
+    } else {
+      lappend problems "no soft blockage between [$first getName] and [$second getName]"
+    }
+  }
+}
+verdict channel_blockages [expr {![llength $problems] && $covered > 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "$covered shared channels blocked for global placement"}]
+
+# Pin sides
+set problems {}
+set die [$block getDieArea]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  set name [$bterm getName]
+  set wanted ""
+  foreach {pattern edge} $port_edges {
+    if {[string match $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  set found ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} { set found left }
+      if {[$box xMax] >= [$die xMax]} { set found right }
+      if {[$box yMin] <= [$die yMin]} { set found bottom }
+      if {[$box yMax] >= [$die yMax]} { set found top }
+    }
+  }
+  if {$wanted eq "" || $found ne $wanted} {
+    lappend problems "$name on '$found', wanted '$wanted'"
+  }
+}
+verdict pin_sides [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$signal_ports ports on their edges"}]
+
+# Routing layers: signals up to M7, M8 and M9 for the supplies alone
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set problems {}
+foreach {name value} [list signal_layers $signal_layers clock_layers $clock_layers] {
+  set high [lindex [split $value -] end]
+  if {[[$tech findLayer $high] getRoutingLevel] > $top_level} {
+    lappend problems "setting $name reaches $high"
+  }
+}
+foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
+  if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+    lappend problems "pins on $layer"
+  }
+}
+set wired 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr wired
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend problems "net [$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend problems "special wiring of [$net getName] on [[$box getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+verdict routing_layers [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "signals up to $top_signal_layer ($wired nets routed so far)"}]
+
+# Taps: every row, channel rows included, within reach of a tap of its own row
+set problems {}
+set rows 0
+set channel_rows 0
+set row_taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  lassign [$inst getLocation] x y
+  dict lappend row_taps $y [expr {$x + [[$inst getMaster] getWidth] / 2}]
+}
+set reach [ord::microns_to_dbu $max_tap_distance]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  incr rows
+  set beside 0
+  foreach inst $macros {
+    set m [$inst getBBox]
+    if {[$m yMin] <= $y && [$m yMax] > $y && ([$m xMax] <= [$box xMin] + [ord::microns_to_dbu 2.0] && [$m xMax] >= [$box xMin] - [ord::microns_to_dbu 2.0])} {
+      set beside 1
+    }
+  }
+  if {$beside} {
+    incr channel_rows
+  }
+  set taps [lsort -integer [lmap x [expr {[dict exists $row_taps $y] ? [dict get $row_taps $y] : {}}] {
+    expr {$x >= [$box xMin] && $x <= [$box xMax] ? $x : [continue]}
+  }]]
+  if {![llength $taps]} {
+    lappend problems [format "row at %.3f um, %.2f um long, has no tap" [um $y] [um [$box dx]]]
+    continue
+  }
+  set worst [expr {max([lindex $taps 0] - [$box xMin], [$box xMax] - [lindex $taps end])}]
+  foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
+    set worst [expr {max($worst, ($right - $left) / 2)}]
+  }
+  if {$worst > $reach} {
+    lappend problems [format "row at %.3f um from %.2f um leaves %.2f um to a tap" [um $y] [um [$box xMin]] [um $worst]]
+  }
+}
+verdict taps [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? "[llength $problems] rows: [join [lrange $problems 0 4] "; "]" : "$rows rows ($channel_rows beside macros) within $max_tap_distance um of a tap"}]
+
+# Scan chains
+# Buffers and inverters (repair, hold and port buffers) may stand between two links.
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name] || [string match CKINV* $name]}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Port at the root of an input pin, back through repeaters and clock gates
+proc root_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL" && [is_repeater $inst]} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Scan inputs and output ports reached from a net through repeaters
+proc scan_successors {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[is_repeater $inst]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set problems {}
+set lengths {}
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set wanted [expr {$chain == $scan_register_chain ? $scan_register_clock : $scan_core_clock}]
+  set length 0
+  set last ""
+  set ended 0
+  while {$net ne "NULL"} {
+    set next [scan_successors $net]
+    set inputs [lsearch -all -inline -not -glob [lmap item $next { expr {[string match *ITerm* $item] ? $item : "port"} }] port]
+    set ports [lsearch -all -inline [lmap item $next { expr {[string match *ITerm* $item] ? "" : [$item getName]} }] scan_out*]
+    if {[llength $inputs] + [llength $ports] != 1} {
+      lappend problems "chain $chain forks or breaks after [expr {$last eq {} ? {its input} : $last}]"
+      break
+    }
+    if {[llength $ports]} {
+      if {[lindex $ports 0] ne "scan_out\[$chain\]"} {
+        lappend problems "chain $chain ends on [lindex $ports 0]"
+      }
+      set ended 1
+      break
+    }
+    set flop [[lindex $inputs 0] getInst]
+    set last [$flop getName]
+    if {![dict exists $scan_flops $last] || [dict get $scan_flops $last]} {
+      lappend problems "chain $chain meets $last twice or outside the scan flops"
+      break
+    }
+    dict set scan_flops $last 1
+    set clock [root_port [$flop findITerm CLK]]
+    if {$clock ne $wanted} {
+      lappend problems "chain $chain holds $last clocked by '$clock'"
+    }
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$ended && [string match $sync_first_stage [string map {\\ {}} $last]]} {
+    lappend problems "chain $chain ends on the synchronizer stage $last"
+  }
+  lappend lengths $length
+}
+set missing [llength [lsearch -all [dict values $scan_flops] 0]]
+if {$missing} {
+  lappend problems "$missing scan flops are in no chain"
+}
+verdict scan_chains [expr {![llength $problems] && [dict size $scan_flops] > 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$target_chains chains of [join $lengths {, }] flops, clocks kept apart"}]
+
+# Scan enable on a buffer tree
+set problems {}
+set worst_fanout 0
+set tree_nets [dict create]
+foreach name [dict keys $scan_flops] {
+  set enable [[$block findInst $name] findITerm SE]
+  if {[root_port $enable] ne "scan_en"} {
+    lappend problems "$name/SE is not driven from scan_en"
+    continue
+  }
+  set net [$enable getNet]
+  while {$net ne "NULL" && ![dict exists $tree_nets [$net getName]]} {
+    dict set tree_nets [$net getName] [llength [$net getITerms]]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+dict for {name fanout} $tree_nets {
+  if {$fanout - 1 > $worst_fanout} {
+    set worst_fanout [expr {$fanout - 1}]
+    set worst_net $name
+  }
+}
+if {$worst_fanout > $max_scan_enable_fanout} {
+  lappend problems "scan enable net $worst_net drives $worst_fanout pins"
+}
+verdict scan_enable [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $tree_nets] nets, fanout at most $worst_fanout"}]
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
