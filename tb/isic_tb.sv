@@ -21,10 +21,10 @@ module isic_tb;
   localparam logic [31:0] DEADLINE_MASK = 32'h000F_FFFF;
   localparam int FLAG_TAP_LONG = 8;
 
-  // Minimum reset lengths: six cycles for the pin register, synchronizer, ifc_enable and clock gates, and
-  // for the core also the engine output pipeline (24) and the tone register. Ports close after the first four.
-  localparam int CORE_RESET_CYCLES = 6 + 24 + 1;
-  localparam int REG_RESET_CYCLES = 6;
+  // Minimum reset lengths from the specification, in cycles of each reset's own clock.
+  // Ports close after the first four edges.
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REG_RESET_CYCLES = 8;
   localparam int CORE_CLOSE_EDGES = 4;
   localparam int REG_CLOSE_EDGES = 4;
   localparam real EDGE_LEAD_NS = 0.02;

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The ISI canceller's plan was reviewed against the requirements before design work started, by working concrete cases
+through it and recomputing its budgets. A second review covered error and reset cases that the first left open. Each
+fault below was shown with a failing case, and the plan was changed as stated. Rows R1 to R13 come from the first review
+and S1 to S6 from the second review. The testbench runs and scripts named in the last column cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The tail buffer is one single-port macro. With the next first-pass IFFT draining during the convolution, its
+       pick-off writes meet a d read every cycle, and stalling the convolver gives 16,450 cycles a symbol at M = 2
+       against 16,384.
+     - Serious
+     - The engine holds still during the convolution, so only the few pick-off writes pushed out by the first FFT
+       inputs meet d reads. They take priority and cost at most four stall cycles, which are budgeted.
+     - workload
+   * - R2
+     - At the FFT start 106 corrections (3,392 bits) are waiting, and nothing holds them.
+     - Serious
+     - Corrections are subtracted into the head words of the symbol's own slot, eight at a time, and the FFT reads a
+       head word only once its corrections are written.
+     - workload
+   * - R3
+     - The next first-pass IFFT never arrives in time to serve as the flush in live traffic. A sequencer that waits
+       for it stalls the sample stream for over 2,000 cycles and never releases the last symbol before a gap.
+     - Serious
+     - IFFTs are taken as their packets are offered, a zero frame flushes when no transform is offered, and each FFT
+       is flushed. The live budget (about 24,500 cycles) and the first-pass delay limit are stated.
+     - live, backpressure
+   * - R4
+     - Taps defined at delay Ncp + m subtract an echo at delay 300 on the long-prefix symbol, although it lies inside
+       the prefix, and leave that symbol worse than uncorrected.
+     - Serious
+     - Taps are defined at delay 288 + m, and a long-prefix symbol uses h[m + 64]. The symbol index rides on tuser.
+     - workload
+   * - R5
+     - The throughput limit was written as 12,304 + 8,192/M, 16 cycles looser than required, and the engine latency
+       allowed did not fit the engine's own stage count.
+     - Serious
+     - The limit is 12,288 + 8,192/M, and the exposed latency is budgeted by unit (56 cycles plus the early start).
+     - workload (goal ``symbol_cycle_margin``)
+   * - R6
+     - M was to be chosen from the synthesized cell count. About 2,000 macro inputs with up to five hold buffers each
+       would place a 50,000-cell netlist at 60,000 or more.
+     - Serious
+     - M is set from the placed count including hold buffers and confirmed on the first clock-tree run. Macro clock
+       pins hang on the register tree.
+     - first placement and clock-tree runs in ``runs/``, early sign-off
+   * - R7
+     - Channels of 12 um are rows that the stock tap insertion leaves without taps, so placement fails the tap
+       distance.
+     - Serious
+     - Channels are at least 16 um, macros are paired mirror-wise, and channel taps are placed by script and checked
+       on every placement.
+     - floorplan check, early sign-off
+   * - R8
+     - With synchronously reset boundary flops, ``rst_n`` falling just before an edge with ``s_smp_tvalid`` high
+       still shows tready high, so a sample is counted as delivered and dropped. Tones and ``reg_ack`` fail the same
+       way.
+     - Serious
+     - ``ifc_enable`` closes all tready, tvalid and ``reg_ack`` outputs at an edge before the logic resets (see S2).
+     - reset_core, reset_reg, reset_both
+   * - R9
+     - After ``rst_n`` the first job waits for final decisions of a symbol that never existed, and the loop
+       deadlocks. After a mid-packet reset the pairing of decisions with samples shifts for good.
+     - Serious
+     - A symbol without a predecessor runs with x(n-1) = 0. The symbol index rides on tuser, mismatched packets are
+       dropped, and short or long packets are padded or cut. Each case sets a flag.
+     - reset_core, errors, order
+   * - R10
+     - A clock gate that is closed when ``rst_n`` arrives stays closed, and the flops behind it keep stale state.
+     - Serious
+     - Every clock gate opens while its domain is in reset, and the reset length includes one edge through every
+       gate.
+     - gate_freeze, four-state
+   * - R11
+     - An octant of W4096 needs 513 values and the macro holds 512. The second multiplier cannot share the
+       single-port macro, and a 32-bit write into a 64-bit word overwrites its neighbour.
+     - Minor
+     - T[512] and the W256 octant are constants in logic. A twiddle word is written as a pair of register writes.
+     - workload, regs
+   * - R12
+     - A write acknowledged just before a core reset is lost or repeated depending on the clock phase.
+     - Minor
+     - Four-phase handshake, with one acknowledge per request. The interface specification states the two possible
+       outcomes, and the host reads back where it must know.
+     - reset_core, regs
+   * - R13
+     - In shift mode the macro enables come from toggling scan flops and overwrite the twiddle table and the tap sets.
+     - Minor
+     - The wrappers hold the macro enables low while ``scan_en`` is high, and the tables are reloaded after a scan
+       test.
+     - scan shift
+   * - S1
+     - A lost or dropped final-decision packet leaves its symbol waiting for ever and hangs the block.
+     - Serious
+     - A packet with the next symbol's index marks the current one as lost, and DEADLINE bounds the wait for a packet
+       that is not offered. The symbol is left uncorrected and flagged.
+     - deadline
+   * - S2
+     - An asynchronously asserted reset can drop tready inside the source's setup window, and can corrupt the twiddle
+       table with a write enable still high while the address clears.
+     - Serious
+     - Assertion and release are both synchronized. ``ifc_enable`` falls first and the logic resets from the next
+       cycle. The twiddle table is kept through a core reset.
+     - reset_core, reset_reg, reset_both, four-state
+   * - S3
+     - With no limit on the final-decision delay, a slow demapper makes the block hold the sample stream, and the live
+       budget cannot be checked.
+     - Serious
+     - The integration notes limit the final delay to 12,000 cycles after the last tone and the first-pass delay to
+       14,000 cycles after the last sample.
+     - live
+   * - S4
+     - The early convolution start can read tail differences that are not yet written.
+     - Serious
+     - A written bit per d word stalls the convolver until the word is written. Pick-off writes take priority, and
+       the stalls are budgeted.
+     - workload, loop, order
+   * - S5
+     - A new tap set is not tied to a symbol, so a set that arrives during a symbol applies from an unknown point.
+     - Serious
+     - ``s_tap_tuser`` names the first symbol that uses the set, which becomes active just before that symbol's
+       convolution. A further packet is held while a shadow set waits.
+     - workload, errors
+   * - S6
+     - The index 0 to 13 cannot show a gap of whole slots, so the final decisions of an older symbol can be paired with
+       a new one.
+     - Serious
+     - ``s_smp_tuser[4]`` marks a symbol without a received predecessor, which runs with x(n-1) = 0.
+     - errors, reset_core

@@ -1,0 +1,466 @@
+ISI canceller interface
+=======================
+
+The block talks to the modem through five AXI4-Stream interfaces on the core clock ``clk``: samples, taps, two decision
+streams in, and tones out. The host reaches the registers through a four-phase request and acknowledge port on its own
+clock ``reg_clk``. Scan and test ports complete the list. Everything that the testbench checks at these ports is
+specified here, and the arithmetic behind the tones is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - Core reset, active low, asynchronous assertion allowed
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock, 200 MHz, asynchronous to clk
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - Register-port reset, active low, asynchronous assertion allowed
+   * - ``s_smp_tdata``
+     - in
+     - 32
+     - clk
+     - Sample: [15:0] I, [31:16] Q, two's complement
+   * - ``s_smp_tuser``
+     - in
+     - 5
+     - clk
+     - [3:0] symbol index in its slot (0 to 13), [4] no predecessor (the previous symbol was not received)
+   * - ``s_smp_tlast``, ``s_smp_tvalid``
+     - in
+     - 1
+     - clk
+     - tlast on sample 4095 of a symbol
+   * - ``s_smp_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``s_tap_tdata``
+     - in
+     - 32
+     - clk
+     - Tap h[m]: [15:0] real, [31:16] imaginary, Q0.15
+   * - ``s_tap_tuser``
+     - in
+     - 4
+     - clk
+     - Index (0 to 13) of the first symbol whose convolution uses this set
+   * - ``s_tap_tlast``, ``s_tap_tvalid``
+     - in
+     - 1
+     - clk
+     - Beats h[1] to h[L], tlast on h[L], L = 1 to 128
+   * - ``s_tap_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``s_dec_first_tdata``
+     - in
+     - 16
+     - clk
+     - First-pass decision: [7:0] I, [15:8] Q, signed 8-bit, subcarriers 0 to 4095 in natural order
+   * - ``s_dec_first_tuser``
+     - in
+     - 4
+     - clk
+     - Symbol index
+   * - ``s_dec_first_tlast``, ``s_dec_first_tvalid``
+     - in
+     - 1
+     - clk
+     - tlast on decision 4095
+   * - ``s_dec_first_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``s_dec_final_*``
+     - 
+     - 
+     - clk
+     - Final decisions, same five signals and formats as the first-pass stream
+   * - ``m_tone_tdata``
+     - out
+     - 32
+     - clk
+     - Tone: [15:0] I, [31:16] Q
+   * - ``m_tone_tuser``
+     - out
+     - 12
+     - clk
+     - Natural tone index k
+   * - ``m_tone_tlast``, ``m_tone_tvalid``
+     - out
+     - 1
+     - clk
+     - tlast with the 4096th tone of a symbol
+   * - ``m_tone_tready``
+     - in
+     - 1
+     - clk
+     -
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - Request, and write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg_clk
+     - Byte address, bits [1:0] ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - Acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - Scan shift enable, and test mode (opens all clock gates). Both low in functional use.
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs, chain 7 on reg_clk
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Synchronous inputs are registered at the pin, and outputs come straight from flops.
+
+Port timing
+~~~~~~~~~~~
+
+Each interface has one budget for its inputs and its outputs, including the tready of an input stream and the tready
+into the tone stream. The budget is the delay outside the block, counted from the mean clock arrival at the block's
+port registers. The minimum external delay is 0, so hold is checked at the pins as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Interface
+     - Clock
+     - Budget
+     - Left inside the block for setup
+   * - Samples (``s_smp_*``)
+     - clk
+     - 450 ps
+     - 765 ps
+   * - Decisions (``s_dec_*``)
+     - clk
+     - 600 ps
+     - 615 ps
+   * - Taps (``s_tap_*``)
+     - clk
+     - 680 ps
+     - 535 ps
+   * - Tones (``m_tone_*``)
+     - clk
+     - 560 ps
+     - 655 ps
+   * - Register port (``reg_*``)
+     - reg_clk
+     - 2.0 ns
+     - 2.965 ns
+   * - Resets, scan and test ports, functional mode
+     - clk
+     - 625 ps
+     - 590 ps
+   * - Every port in shift mode
+     - 10 ns clocks
+     - 2.0 ns
+     - 7.965 ns
+
+The last column is the period less the budget and 35 ps of setup uncertainty. Inputs are assumed to be driven by a
+BUFx4_ASAP7_75t_R, and outputs to drive 5 fF.
+
+Streams
+-------
+
+The streams follow AXI4-Stream with these rules:
+
+* A beat is transferred at a rising edge of ``clk`` where tvalid and tready are both high.
+* A source asserts tvalid without waiting for tready, and holds tvalid, tdata, tuser and tlast until the beat is
+  transferred. The tone stream follows the same rule, except that a core reset can withdraw it (see "Resets").
+* The block may hold tready low in any cycle and may raise it without tvalid. A source may leave gaps anywhere in a
+  packet.
+* tlast ends a packet. tkeep, tstrb, tid, tdest and twakeup are not used, and all beats are full beats.
+* The tuser of an input packet is taken from its first beat. A source keeps it constant over the packet.
+
+A sample packet is one symbol of 4096 samples. A packet that ends early is padded with zero samples to 4096 (FLAGS[6]),
+and beats after the 4096th up to tlast are dropped (FLAGS[7]). Decision packets are padded with zero decisions or cut
+in the same way (FLAGS[2] to [5]). A tap packet with more than 128 beats is cut after the 128th (FLAGS[8]).
+
+Each sample packet produces 4096 tones, whether or not the symbol is corrected, in the order of the sample
+packets. Tones leave in bit-reversed order, so the indices on ``m_tone_tuser`` run 0, 2048, 1024, 3072, 512 and so on.
+
+Symbol pairing
+~~~~~~~~~~~~~~
+
+In normal operation symbol n (sample packet with index i_n) pairs with the first-pass packet with index i_n and the
+final packet with index i_(n-1). Streams are consumed in order. A decision packet is not taken before the first beat
+of its symbol's sample packet has been accepted. The symbol with index 0 has the long prefix (352), the others the
+normal one (288).
+
+A symbol has no predecessor, and needs no final packet, after a core reset (the first symbol), when its
+``s_smp_tuser[4]`` is 1, or when i_n is not (i_(n-1) + 1) mod 14. It then runs with x(n-1) = 0, and any final
+decisions held for an earlier symbol are not used.
+
+Three special cases keep the pairing in step:
+
+* A packet whose index is neither the one expected now nor the one expected next (the next symbol's) is dropped whole
+  through its tlast, and FLAGS[0] (first-pass) or FLAGS[1] (final) is set.
+* A packet that carries the index expected next, while the current symbol still waits on that stream, means that the
+  current symbol's packet was lost. The current symbol is left uncorrected (FLAGS[9]) and the packet is kept for the
+  next symbol.
+* A symbol whose awaited packet is not offered for DEADLINE consecutive cycles is left uncorrected (FLAGS[9]). A cycle
+  counts while the symbol is the oldest one still being paired, all its samples have been received, and tvalid of a
+  stream that it waits on is low. Any other cycle restarts the count. A packet for that symbol that comes later is
+  dropped as a mismatch.
+
+For example, while symbol 6 is being paired the final stream should carry index 5 next. A final packet with index 9
+is dropped (FLAGS[1]). A final packet with index 6 shows that the final decisions of symbol 5 were lost, so symbol 6 is
+left uncorrected (FLAGS[9]) and the packet is kept for symbol 7.
+
+Tap sets
+~~~~~~~~
+
+Each tap packet delivers a set h[1..L]. A set with tuser u is the shadow set until the convolution of the first symbol
+with index u starts, and there it becomes the active set. If that symbol is not corrected, the set becomes active when
+its FFT starts. While a shadow set waits, ``s_tap_tready`` is low. After a core reset there is no active set, and
+symbols pass without correction until a set becomes active.
+
+Registers
+---------
+
+The registers live in the core domain. Addresses are byte addresses, bits [1:0] are ignored, reserved bits read 0 and
+ignore writes, and any address not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CAPABILITY
+     - RO
+     - M
+     - [3:0] number of convolver MACs, M
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0x0000_0001
+     - [0] correction enable. With 0 the FFT runs on uncorrected samples, and decisions are still consumed and
+       paired.
+   * - 0x08
+     - FLAGS
+     - RW1C
+     - 0x0000_0000
+     - Sticky event bits, listed below. Writing 1 clears a bit.
+   * - 0x0C
+     - TWIDDLE_ADDR
+     - RW
+     - 0x0000_0000
+     - [7:0] twiddle word address. A write also selects the low half.
+   * - 0x10
+     - TWIDDLE_DATA
+     - WO, reads 0
+     -
+     - [15:0] cosine, [31:16] sine. The first write fills the low half (entry 2a), the second the high half (entry
+       2a + 1), commits the 64-bit word and increments the address modulo 256.
+   * - 0x14
+     - DEADLINE
+     - RW
+     - 0x0000_4000
+     - [19:0] cycles that a pending symbol may wait for a decision packet that is not offered. 0 disables it.
+   * - 0x18
+     - TONE_SYMBOLS
+     - RO
+     - 0x0000_0000
+     - [31:0] symbols whose last tone has been transferred, wrapping at 2^32
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - FLAGS bit
+     - Event
+   * - 0
+     - First-pass packet with a mismatched index, dropped
+   * - 1
+     - Final packet with a mismatched index, dropped
+   * - 2
+     - First-pass packet ended early, padded
+   * - 3
+     - First-pass packet ended late, cut
+   * - 4
+     - Final packet ended early, padded
+   * - 5
+     - Final packet ended late, cut
+   * - 6
+     - Sample packet ended early, padded
+   * - 7
+     - Sample packet ended late, cut
+   * - 8
+     - Tap packet longer than 128 beats, cut
+   * - 9
+     - A symbol was left uncorrected because a decision packet was lost or did not come within DEADLINE
+
+CONTROL[0] is sampled once per symbol, when the first beat of its sample packet is accepted.
+
+The host loads the twiddle table by writing TWIDDLE_ADDR = 0 and then 512 TWIDDLE_DATA words, T[0] to T[511] in
+order, as defined in the specification, section "Twiddle table and octant mapping". For example, T[0] is written as
+0x0000_4000 and T[24] as 0x025B_3FF5.
+
+Register-port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port uses a four-phase handshake on ``reg_clk``:
+
+#. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It holds all four until
+   ``reg_ack`` rises.
+#. The block performs the access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high.
+#. The host lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The host raises the next ``reg_req`` only after ``reg_ack`` is low.
+
+The request crosses to the core through a two-flop synchronizer and the acknowledge returns through another. A write to
+TWIDDLE_DATA that commits a word lands in the macro only in a cycle in which the engine does not read it, and its
+acknowledge waits until then.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests that meet
+     - Outcome
+   * - First-pass and final packets for one symbol offered together
+     - At each engine frame boundary the engine takes whichever packet is offered, and the other stream waits with
+       tready low. When both are offered the order is free, because d and the tones do not depend on it (the RTL
+       takes the first-pass packet).
+   * - A decision packet and a sample packet that has not started
+     - The decision packet waits with tready low.
+   * - A tap packet while a shadow set waits
+     - ``s_tap_tready`` stays low until the shadow set becomes active.
+   * - A tap set and the convolution of symbol u
+     - A set whose last beat is accepted before that convolution starts applies to symbol u. A later one waits for the
+       next symbol with index u, one slot later.
+   * - Tap beats during a convolution
+     - The tap buffer has one port and the convolver reads it every cycle, so tap beats wait with tready low.
+   * - A twiddle commit and a running transform
+     - The commit waits for a cycle in which the engine does not read the table, and the acknowledge waits with it. A
+       transform that spans the commit uses old and new entries, so the table must be loaded while no stream traffic
+       runs.
+   * - A TWIDDLE_ADDR write between the two halves of a word
+     - The stored low half is discarded, and the next TWIDDLE_DATA write fills the low half at the new address.
+   * - A FLAGS event and a write of 1 to the same bit in one cycle
+     - The set wins, and the bit reads 1.
+   * - A CONTROL write while symbols are in flight
+     - Symbols whose sample packet has already started keep the old value.
+   * - A DEADLINE write while a symbol waits
+     - The new value applies from the next cycle. A symbol that has already waited at least that long is left
+       uncorrected then.
+   * - A sample packet while both slots are in use
+     - ``s_smp_tready`` stays low until the oldest slot has been read by its FFT.
+   * - A TONE_SYMBOLS read while the count advances
+     - The read returns the value from before or after the increment, never a mixture.
+   * - ``m_tone_tready`` low
+     - Tones wait in the output buffer. The engine then stops, and the input streams are held in turn. Nothing is
+       lost, but the budgets in the specification assume no back-pressure.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+From the first cycle of the synchronized ``rst_n``, every ``s_*_tready`` and ``m_tone_tvalid`` is low and no beat is
+transferred. A tone packet in progress ends without its tlast, so the sink discards a packet of fewer than 4096 tones.
+Beats already accepted are discarded. Pending symbols, both sample slots, both tail regions, and the active and shadow
+tap sets are cleared, and the registers return to its reset value. The twiddle table is memory and is kept.
+
+After the reset ends, the first sample packet has no predecessor and no tap set is active. The first beat accepted on
+each stream is taken as the first beat of a packet. A source that was stopped in mid-packet must restart at a packet
+boundary, because the rest of a cut packet would be taken as a short packet of its own. The register-port front end
+keeps running. A register access that arrives during the core reset is not acknowledged until the reset ends, and is
+then performed.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the first cycle of the synchronized ``reg_rst_n``, ``reg_ack`` is low and no request is taken. The core domain is
+not disturbed. The streams keep running and the registers keep their values. An access that the core side had already
+taken is completed there exactly once, and its acknowledge is not given. An access that it had not taken is dropped.
+The host cannot tell which, so it repeats the access. Repeating is safe for all registers except TWIDDLE_DATA, where
+the load is restarted from a TWIDDLE_ADDR write.
+
+After the reset ends, a new request is passed to the core only once the core side of the handshake is idle, so its
+acknowledge can be late by the rest of an access that was in flight.
+
+Both resets
+~~~~~~~~~~~
+
+Each domain behaves as above. When both are released, the block is in its reset state with the twiddle table kept.
+
+An access that meets a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request still gets exactly one acknowledge. An access whose acknowledge has not reached the register side when
+the core reset takes effect is performed after the reset ends (a second time, if the core had already performed it),
+and that copy is the one that counts. An access whose acknowledge had already crossed took effect before the reset,
+which then clears it. Which of the two happens
+depends on the phase of the two clocks, so a host that must know reads the register back. A twiddle load that meets a
+core reset is restarted from a TWIDDLE_ADDR write.
+
+The first cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first cycle in which ``ifc_enable`` is high again, the ports work as in normal operation, and a transfer
+offered in that cycle is taken on the usual terms. On the register port, the request may be acknowledged late as
+described above.

@@ -1,0 +1,664 @@
+ISI canceller specification
+===========================
+
+The ISI canceller (``isic``) repairs the received OFDM symbols of one antenna when the channel's delay spread is longer
+than the cyclic prefix. The modem holds four copies, one per receive antenna, each sized for a 100 MHz NR carrier at
+30 kHz spacing, so the transforms are N = 4096 points. The block runs on an 800 MHz core clock in the ASAP7 kit, with
+about 50,000 placed cells and 18 SRAM macros.
+
+For each symbol n we keep the prefix-stripped samples, remodulate two sets of demapper decisions by inverse FFT, and
+convolve up to 128 late channel taps with the difference of the two remodulated tails. That one sum removes the spill
+of symbol n-1 and restores the cyclic tail of symbol n. The result is subtracted from the head of symbol n, and the
+forward FFT of the corrected symbol leaves as tones. The ports, registers and stream rules are specified in
+the interface specification, and the modem-level assumptions are in the integration notes.
+
+Function
+--------
+
+Let Ncp be the cyclic prefix of symbol n. It is 352 samples for the symbol with index 0 in its slot and 288 for the
+other thirteen. The late taps h[m], m = 1 to L with L at most 128, are always defined against the normal prefix, so
+h[m] is the channel at delay 288 + m samples.
+
+The error in head sample k of a normal symbol is the sum over m > k of h[m] times d[m - k], where
+
+.. code-block:: text
+
+   d[j] = x(n-1)[N - j] - x(n)[N - Ncp - j],   j = 1 .. 128
+
+and x is the remodulated time signal. The first term is the spill of symbol n-1 into the head of n. The second is the
+part of symbol n's own cyclic extension that the long taps never saw. One triangular convolution of L(L+1)/2 complex
+products (8,256 at L = 128) therefore corrects samples 0 to L-1, and samples L to 4095 are left alone.
+
+On a long-prefix symbol an echo at delay 289 to 352 lies inside the prefix and does no harm. Correcting for it would
+make things worse, so the convolver skips the first 64 taps and uses h[m + 64] for m = 1 to L - 64 (2,080 products at
+L = 128). A tap beyond delay 352 is then treated as on a normal symbol.
+
+Symbol n needs four jobs on the shared transform engine and the convolver:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Job
+     - Input
+     - Result
+   * - First-pass IFFT of n
+     - 4096 first-pass decisions of n, natural order
+     - x(n) at N - Ncp - 128 to N - Ncp - 1 in the tail buffer
+   * - Final IFFT of n-1
+     - 4096 final decisions of n-1, natural order
+     - x(n-1) at N - 128 to N - 1, combined with the first into d
+   * - Convolution
+     - Active tap set and d
+     - Corrections e[0] to e[127], written into the head of symbol n in the sample buffer
+   * - FFT of n
+     - Corrected symbol n from the sample buffer
+     - 4096 tones in bit-reversed order, each with its natural index
+
+The IFFT is the forward engine with conjugated input and output. The engine is a decimation-in-frequency
+single-delay-feedback pipeline, so natural-order input leaves in bit-reversed order. We pick each tail sample off the
+IFFT output by its bit-reversed position, which is why no reorder buffer exists and why both decision streams must
+arrive in natural subcarrier order with zeros on unused tones.
+
+Bit-true arithmetic
+-------------------
+
+The Python model in ``model/isic_model.py`` is the reference. The RTL must match it bit for bit, and the testbench
+checks all tones for equality. Below, ``sat16(v)`` clamps v to -32768 .. 32767, ``>>`` is an arithmetic (floor) shift,
+and a complex value is a pair of 16-bit integers (re, im).
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Sample, tone
+     - 16-bit I and Q, two's complement
+     - Tones are the DFT divided by 64
+   * - Decision
+     - 8-bit I and Q, two's complement
+     - Enters the engine as (I << 6, Q << 6)
+   * - Tap h[m]
+     - Q0.15 (value = integer / 32768)
+     - Complex, 16 bits each part
+   * - Twiddle
+     - Q1.14 (16384 = 1.0)
+     - Cosine and sine, 16 bits each
+
+Twiddle table and octant mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds one octant of W4096:
+
+.. code-block:: text
+
+   T[r] = ( floor(16384 cos(2 pi r / 4096) + 0.5),  floor(16384 sin(2 pi r / 4096) + 0.5) ),  r = 0 .. 512
+
+Entries 0 to 511 are loaded by the host into the twiddle macro through the register port. T[512] = (11585, 11585) is
+a constant in logic, because an octant needs 513 values and the macro holds 512.
+
+For an exponent e in 0 .. 4095 the pair (c, s), the cosine and sine of 2 pi e / 4096, is found as follows:
+
+.. code-block:: text
+
+   o = e >> 9,  r = e & 511
+   (c, s) = T[r]                        if o is even
+   (c, s) = (T[512 - r].s, T[512 - r].c)  if o is odd
+   then apply (c, s) -> (-s, c) once for each of the o >> 1 quarter turns
+
+The twiddle W^e = c - js, so the multiplier coefficient is (wr, wi) = (c, -s). For example, e = 3000 gives o = 5 and
+r = 440. T[72] = (16284, 1806) is swapped to (1806, 16284), and two quarter turns give (c, s) = (-1806, -16284), which
+is 16384 times the cosine and sine of 263.7 degrees.
+
+The second general multiplier needs W256^e = cs(16e), which only uses T[16m] for m = 0 to 32. Those 33 values are
+constants in logic, computed with the same formula, because both general multipliers need a new twiddle every cycle and
+the macro has one port. W16^e = cs(256e) is also constant.
+
+Complex multiply
+~~~~~~~~~~~~~~~~
+
+Every twiddle multiply, including the constant W16 ones, uses the same rounding:
+
+.. code-block:: text
+
+   re  = xr wr - xi wi
+   im  = xr wi + xi wr
+   out = ( sat16((re + 8192) >> 14),  sat16((im + 8192) >> 14) )
+
+Note that W16^4 = -j through this multiply maps (xr, xi) to (xi, sat16(-xr)). The products are exact. The truncated
+multipliers of "A Low-Power and High Accuracy Approximate Multiplier with Reconfigurable Truncation" (section III,
+"Proposed System") are not used, because they would make the rounding depend on the operands' partial products and
+the model would have to follow the circuit.
+
+Engine stages and scaling schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine is radix-2^4, built from twelve radix-2 stages s = 0 to 11 in three groups g = s / 4 of four stages. In array
+form (the stream form gives the same numbers) stage s works on blocks of 4096 >> s points with half size D = 2048 >> s.
+For each block base b and i = 0 to D - 1, with a = v[b + i] and c = v[b + i + D]:
+
+.. code-block:: text
+
+   upper = a + c,  lower = a - c                  (exact, per component)
+   s even:  upper = sat16((upper + 1) >> 1),  lower = sat16((lower + 1) >> 1)
+   s odd:   upper = sat16(upper),      lower = sat16(lower)
+   v[b + i] = upper,  v[b + i + D] = lower
+
+The even stages halve with round-half-up and the odd stages saturate. A halved difference can still reach 32768
+(32767 minus -32768, rounded up), so the even stages saturate too. Six halvings make the
+engine compute the DFT divided by 64, which is unitary for N = 4096.
+
+After the butterflies, the element at position p is multiplied by a factor that depends on s mod 4. Let the group
+span be G = 4096 >> 4g, p_G = p mod G, let p3, p2, p1 and p0 be the four most significant bits of p_G (p3 highest),
+and let q = p_G mod (G / 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - s mod 4
+     - Factor
+   * - 0
+     - W16^4 (coefficient (0, -16384)) where p3 and p2 are both 1
+   * - 1
+     - W16^e with e = (2 p1 + p0)(p3 + 2 p2), where e is not 0
+   * - 2
+     - W16^4 where p1 and p0 are both 1
+   * - 3
+     - Group 0: W4096^e from the table with e = q (p3 + 2 p2 + 4 p1 + 8 p0). Group 1: W256^e with the same product.
+       Group 2: none, since q = 0
+
+A factor with exponent 0 is the identity and is skipped. Output position t = 0 to 4095 carries v[t] after stage 11,
+which is X[bitrev12(t)]. The first tones out are therefore k = 0, 2048, 1024, 3072, 512 and so on.
+
+For the IFFT the input is conjugated before stage 0 (im becomes sat16(-im)) and the output after stage 11. The output
+order is the same bit-reversed order.
+
+Tails and d
+~~~~~~~~~~~
+
+Decisions enter the engine as (I8 << 6, Q8 << 6), sign-extended to 16 bits. The IFFT of a decision frame is the
+remodulated signal x at natural time index bitrev12(t). With xp the final IFFT of symbol n-1 and xc the first-pass IFFT
+of symbol n, the tail windows and the difference are
+
+.. code-block:: text
+
+   final IFFT:       j = 4096 - nidx,         picked when 1 <= j <= 128
+   first-pass IFFT:  j = 4096 - Ncp(n) - nidx, picked when 1 <= j <= 128
+   d[j] = ( sat16(xp[4096 - j].re - xc[4096 - Ncp(n) - j].re),  same for im )
+
+where nidx = bitrev12(t) and Ncp(n) is the prefix of symbol n (not of n-1). For a normal symbol, d[1] =
+xp[4095] - xc[3807]. When symbol n has no predecessor (first symbol after a core reset, s_smp_tuser[4] set, or a gap
+in the index), xp is taken as all zeros and d[j] = sat16(0 - xc[...]).
+
+Convolution and correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the active tap set h[1..L] (h[m] = 0 for m > L):
+
+.. code-block:: text
+
+   normal symbol:       acc[k] = sum over m = k+1 .. L      of h[m] d[m - k]
+   long-prefix symbol:  acc[k] = sum over m = k+1 .. L - 64 of h[m + 64] d[m - k]
+   ecorr[k] = ( sat16((acc.re + 16384) >> 15),  sat16((acc.im + 16384) >> 15) )
+   y'[k]    = sat16(y[k] - ecorr[k]),   k = 0 .. 127
+
+The complex products (re = hr dr - hi di, im = hr di + hi dr) and their sum are exact. Each product fits 33 bits and
+128 of them fit 40, so the accumulator is 40 bits wide. On a long-prefix symbol the sum is empty when L <= 64 or
+k >= L - 64. For example, with L = 3 on a normal symbol, e[0] = h1 d1 + h2 d2 + h3 d3, e[1] = h2 d1 + h3 d2,
+e[2] = h3 d1, and e[3] onwards is zero.
+
+Samples 128 to 4095 pass unchanged. If CONTROL[0] is 0, no tap set is active, or the symbol is left uncorrected (see the
+interface specification, section "Symbol pairing"), then y' = y. The tones of symbol n are the forward engine transform
+of y'.
+
+Engine and job order
+--------------------
+
+Engine rules
+~~~~~~~~~~~~
+
+The engine takes one sample a cycle and advances only when a sample enters, so it holds still while nothing is fed.
+Frames are groups of 4096 input samples counted from reset, and a started frame is always completed, with real data
+or with zeros as a flush. Output position t of frame f leaves once input f x 4096 + 4095 + t has entered, after a fixed
+pipeline latency P (``ENGINE_LATENCY``). In other words, the outputs of one frame are pushed out by the inputs of the
+next, which drives the job order:
+
+#. At a frame boundary the engine takes the oldest symbol's FFT if it may start, and otherwise an IFFT for whichever
+   decision packet of the symbol being paired is offered (the first-pass one when both are).
+#. After the second IFFT, the engine takes the next symbol's first-pass IFFT if it is offered. Otherwise it flushes
+   with a zero frame, because d is complete only when output position 4095 has left.
+#. The convolution runs while the engine holds still.
+#. After the FFT the engine flushes unless a transform is offered, so the tones of a symbol always leave.
+
+Each frame carries an 8-bit tag from the sequencer through the engine to the tail pick-off and the tone output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Meaning
+   * - 0
+     - Inverse transform (conjugate input and output)
+   * - 2:1
+     - Kind (0 flush, 1 first-pass IFFT, 2 final IFFT, 3 FFT)
+   * - 3
+     - Tail region (IFFT) or sample slot (FFT)
+   * - 4
+     - Long prefix of the symbol whose d this IFFT feeds
+   * - 5
+     - Second IFFT of the pair, which reads the stored tail and writes d
+   * - 6
+     - Symbol without a predecessor, whose first-pass IFFT writes d = sat16(0 - xc) directly
+   * - 7
+     - Reserved, 0
+
+The first IFFT of a pair stores its raw tail at word j of the region. The second reads it back and stores d[j], with
+the sign fixed by the kind so that d = xp - xc whichever came first.
+
+Convolver
+~~~~~~~~~
+
+The convolver has M complex MACs (``MACS``, 2 planned, 2 to 4 accepted). They work on M consecutive outputs, share one
+tap read per cycle and take d through an M-deep shift register, so the tap and tail buffers each give one word a cycle.
+A group of outputs starting at k takes L - k cycles, so the whole triangle at L = 128 takes
+
+.. code-block:: text
+
+   sum over groups (128 - k) = 8192/M + 64 cycles     (4,160 at M = 2, 2,795 at M = 3, 2,112 at M = 4)
+
+and a long-prefix symbol with L = 128 takes 1,056 cycles at M = 2. The accumulator is a one-cycle loop, which adds one
+pipelined product to the sum and closes in one period.
+
+d is read in descending order of j. The convolver keeps a written bit for each d word, cleared when its region is
+reused, and stalls until the word that it needs is written. This lets the convolution start before the second IFFT's
+last output has left. When the final IFFT is the second of the pair (the usual case, and the case in both measured
+budgets) the convolution can start about 95 cycles before that IFFT's last output leaves and still find each d word
+written in time. When the first-pass IFFT is second, the allowance falls to about 55 cycles on a normal symbol and 87 on
+a long-prefix one. Tail pick-off writes take priority over convolver reads on the tail buffer, and the convolver stalls
+for that cycle.
+
+Corrections finish in sample order. They are subtracted into the head of symbol n's slot in the sample buffer by
+read-modify-write of the 16 head words (eight samples a word), while that slot is otherwise idle. The FFT of n can start
+before the convolution ends. It reads head word w only once all corrections in that word are written, and the last word
+(samples 120 to 127) is read 120 cycles after the FFT starts.
+
+Cycle budgets
+-------------
+
+Throughput
+~~~~~~~~~~
+
+With every input offered ahead of need, a symbol costs three engine frames (its first-pass IFFT, which also flushes the
+previous pair, the final IFFT, and the FFT) plus the gap G in which the engine waits for the corrections:
+
+.. code-block:: text
+
+   cycles per symbol = 3 x 4096 + G  <=  12,288 + 8192/M       so  G <= 8192/M
+   G = (8192/M + 64 - 120) + latency after the triangle + stalls + (latency before the start - early start)
+
+The triangle less the 120 cycles of FFT lead-in is 8192/M - 56 at M = 2 and 4 (8192/3 - 55.7 at M = 3). All latency
+that the chain exposes, less the early-start allowance, must therefore fit in 56 cycles (55 at M = 3). The budget is
+split by unit as follows, and the sustained-workload run measures the total (``FIGURE symbol_cycles``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Unit
+     - Exposed latency
+     - Side
+     - Allowance
+   * - Transform engine
+     - Output pipeline beyond the delay lines (``ENGINE_LATENCY``)
+     - Before start
+     - 28
+   * - Convolver
+     - Tail pick-off, read of the stored tail, d write and written bit
+     - Before start
+     - 6
+   * - Convolver
+     - Tap and d read, macro output register, d shift register
+     - After
+     - 3
+   * - Convolver
+     - Multiplier (3 stages), accumulator (1), rounding and saturation (1)
+     - After
+     - 5
+   * - Convolver
+     - Stalls for pick-off writes of the next IFFT in the last 120 cycles of the triangle
+     - After
+     - 4
+   * - Sample buffer and correction
+     - Head word read, output register, subtract and merge, write
+     - After
+     - 5
+   * - Sample buffer
+     - FFT word read, output register, sample select
+     - After
+     - 3
+   * - Transform engine
+     - Engine input register
+     - After
+     - 1
+   * - Sequencer
+     - Job decision and start
+     - After
+     - 2
+
+The allowances after the start add up to 23 cycles against 56. The 34 cycles before the start are covered by the
+early-start allowance of about 95, which is the main margin. The four stalls come from the next symbol's first-pass
+IFFT, whose tail positions 23, 55, 87 and 103 (normal prefix) are pushed out by the first FFT inputs.
+
+Decision loop and live traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision loop runs from the last final decision of symbol n-1 in, with the first-pass decisions of n already in,
+to the last tone of n out. It costs a flush frame, the gap G, the FFT frame and its flush, plus the input and output
+latencies:
+
+.. code-block:: text
+
+   loop = 3 x 4096 + G + P + input and output registers  <=  12,900 + 8192/M
+
+Beyond the throughput budget this leaves about 612 cycles for P and the input and output registers. The loop run
+measures the figure (``FIGURE loop_cycles``).
+
+In live traffic the first-pass decisions of n exist only after all of symbol n has been received and demapped, so the
+next first-pass IFFT is never ready to serve as a flush. A live symbol then takes five engine frames (two IFFTs, a
+flush, the FFT and its flush) and the convolution, about 20,480 + 8192/M - 56 cycles (24,520 at M = 2) against the
+28,500-cycle arrival interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Figure
+     - Bound
+     - Planned at M = 2
+   * - Cycles per symbol, every input ahead of need
+     - 12,288 + 8192/M (16,384)
+     - 16,328 plus exposed latency less the early start
+   * - Decision loop without contention
+     - 12,900 + 8192/M (16,996)
+     - About 16,400
+   * - Live symbol, engine busy
+     - 28,500
+     - About 24,500
+
+A symbol's slot in the sample buffer is rewritten by the first word of symbol n+2. Samples arrive at one per 6.5 cycles
+(28,500 cycles for 4096 + 288 samples), so that word is written about 1,930 cycles after the last sample of n+1, which
+is 30,430 cycles after the last sample of n. The FFT of n must start by then, and the sample stream is held while a
+slot is not yet free. The decision-delay limits that follow from this are derived in the integration notes.
+
+Memories
+--------
+
+Every macro sits behind a project wrapper (``isic_sram_sp`` or ``isic_sram_2p``) that holds its enables low while
+``scan_en`` is high. Read data is valid in the cycle after the read and is registered next to the macro before any
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 20 48
+
+   * - Macro
+     - Count
+     - Unit
+     - Word use
+   * - fakeram7_256x256
+     - 4
+     - Sample buffer
+     - Eight 32-bit samples a word. Two symbol slots of 512 words fill the four macros.
+   * - fakeram_256x64
+     - 7
+     - Engine
+     - Delay lines 2048 (four macros), 1024 (two) and 512 (one). Two samples a word, read and write on alternate
+       cycles.
+   * - fakeram7_128x64
+     - 1
+     - Engine
+     - Delay line 256, two samples a word as above
+   * - fakeregfile_128x64
+     - 1
+     - Engine
+     - Delay line 128, one sample a word
+   * - fakeregfile_64x64
+     - 1
+     - Engine
+     - Delay line 64, one sample a word
+   * - fakeregfile_32x46
+     - 1
+     - Engine
+     - Delay line 32, one sample a word
+   * - fakeram_256x64
+     - 1
+     - Engine
+     - Twiddle table, entry 2a in bits 31:0 and entry 2a+1 in bits 63:32 of word a
+   * - fakeram7_256x32
+     - 1
+     - Convolver
+     - Tap sets, two regions of 128 words (active and shadow), one tap a word
+   * - fakeram7_256x32
+     - 1
+     - Convolver
+     - Tails, two regions of 128 words used in turn, word j - 1 holding the raw tail or d[j]
+
+Delay lines of 16 down to 1 are flip-flops. The register files' spare bits are unused, because each stage output of
+the bit-true arithmetic is 16 bits per component. fakeram7_128x64 ships no model and the register files' models have
+the wrong ports, so the project has its own behavioural models of all seven macro types (``sim/models``), used by the
+testbench and by sign-off. The SRAMs have only a typical timing view, so figures that rest on them are
+estimates.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 20 18 30
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+     - Domain
+   * - Core
+     - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - Everything except the register-port front end
+   * - Register port
+     - ``reg_clk``
+     - 5.0 ns, asynchronous to clk
+     - 10 ns
+     - Register-port front end and its synchronizers
+
+The register bank lives in the core domain. The register port crosses to it with two-flop synchronizers on the request
+and acknowledge and with held address and data.
+
+Each reset (``rst_n`` for the core, ``reg_rst_n`` for the register port) is sampled by a two-flop synchronizer in its
+own domain, and both its assertion and its release are synchronous. ASAP7's scan flops have no asynchronous reset, so no
+flop in the design has one. From the synchronized reset, the ``ifc_enable`` flop falls first, which closes all tready,
+tvalid and reg_ack outputs at a clock edge and holds the macro write enables low. From the next cycle ``rst`` resets the
+logic. Every clock gate is opened by ``rst`` as well as by its enable, so the synchronous reset reaches flops behind a
+gate that was closed when the reset arrived. On release the logic leaves reset first and ``ifc_enable`` rises one cycle
+later. The clocks must run throughout a reset.
+
+The minimum length of each reset is eight cycles of its own clock, with that clock running: ``rst_n`` low for at
+least 8 ``clk`` cycles (10 ns) and ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles (40 ns). The sequence needs one
+cycle to sample the input, two in the synchronizer, one for ``ifc_enable`` to fall before ``rst`` rises, and two
+``rst`` edges (one opens the clock gates, the next passes an edge to the flops behind them), so eight leaves two cycles
+of margin. Every valid bit and pointer of the pipelines is reset in one edge, and the data registers without reset are
+never used without a valid bit, so no pipeline depth adds to the length. A request that the synchronizer has seen always
+runs the whole sequence, however short it was. The register-port crossing adds nothing to the length of ``reg_rst_n``,
+because after that reset a request is passed to the core only once the core side of the handshake is idle.
+
+What each reset does at the ports is specified in the interface specification, section "Resets".
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 10 ns from the tester, with ``scan_en`` and
+``test_mode`` high. There are eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold the clk
+flops, balanced in length, and chain 7 holds the reg_clk flops, so no chain mixes clocks. No chain ends on the first
+stage of a synchronizer. The RTL declares the scan ports and ties ``scan_out`` low, and the chains are stitched by
+location after the first global placement.
+
+Every clock gate is an ICG cell behind ``isic_clock_gate``, opened by ``test_mode``. The memory wrappers hold the
+macro enables low while ``scan_en`` is high, so shifting never writes a macro. Capture cycles can still write them, so
+the twiddle table and the tap sets must be reloaded after any scan test.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The macros cover 18,470 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 18 18
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - fakeram7_256x256
+     - 33.25 x 84.0
+     - 4
+     - 2,793
+     - 11,172
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 8
+     - 702
+     - 5,618
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 1
+     - 361
+     - 361
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 1
+     - 281
+     - 281
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 1
+     - 234
+     - 234
+   * - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 1
+     - 102
+     - 102
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 2
+     - 351
+     - 702
+
+The starting utilization of 53% counts cells and macros over the core, and the outline is a 2:1 rectangle with its long
+axis west to east:
+
+.. code-block:: text
+
+   core area = (18,470 + cell area) / 0.53
+   width = sqrt(2 x core area),  height = width / 2
+
+The plan's estimate of 6,000 to 7,500 um2 of cells gives a core of 46,200 to 49,000 um2, about 304 x 152 um to
+313 x 157 um. The die adds a margin for the pins on each side, twice as wide on the west and east as on the north and
+south, so that die and core are both 2:1. The outline is computed from the cell area of the first synthesis and is
+frozen at RTL freeze. The floorplan script takes all positions from the die size and the macros' LEF sizes by query.
+
+Placement
+~~~~~~~~~
+
+The floorplan follows the data flow from west to east. Samples, taps and decisions enter on the west edge, tones leave
+on the east edge, and the register port enters on the north edge.
+
+* The four sample-buffer macros form the south-west group, flush with the south and west edges, in two mirrored pairs
+  whose pin edges face a shared channel. The group is about 165 um wide and 84 um tall.
+* The correction stage and the engine input sit north of them, in the band of about 27 um between the group and the
+  north macro row.
+* The engine's delay-line macros run along the north edge in stage order from west to east: the 2048 group, the 1024
+  pair, then the 512 and 256 lines as a pair, with the twiddle macro beside the first general multiplier at the end of
+  group 0.
+* The convolver and its two 256x32 macros (a mirrored pair) sit in the south-middle, between the tail pick-off at the
+  engine output and the correction stage.
+* The three register files, the flip-flop stages and the tone output register sit in the south-east and along the east
+  edge.
+* The register-port logic is in the north-middle under its pins, which reach the core through a gap in the north row.
+
+The only part of the west edge that no macro covers is the band between the sample-buffer group and the north row, so
+the input pins sit there, next to the correction stage and the engine input.
+
+Every SRAM pin edge faces logic across a channel of at least 16 um, wide enough for about five hold buffers on each
+input. Macros are paired mirror-wise so that two pin edges share a channel. Macros sit flush with the core edge or at
+least 30 um from it.
+
+The north row shows why the register files move. With all twelve engine macros in six mirrored pairs, the row is
+8 x 16.72 + 16.72 + 8.36 + 8.36 + 6.08 + 6 x 16 = 269 um long. In a core of about 308 um that leaves 39 um, which
+cannot hold both the register-port gap and the 30 um clearance from the east edge. Without the register files the row
+is four pairs and the twiddle macro with its channel, about 231 um, which leaves room for a gap of up to about 46 um
+between the 1024 pair and the 512 and 256 pair.
+
+Channel rows beside a macro get tap cells placed by script, because the stock tap insertion leaves rows under 14 um
+without them, and the tap rule is checked on each placement. Channels between macros get soft placement blockages.
+
+Power grid
+~~~~~~~~~~
+
+Signals and clocks use M1 to M7, and M8 and M9 carry only power. The grid has M1 rails along the rows, M5 and M6 straps
+over the logic and over the macros' M4 supply pins, and an M8 and M9 mesh. The chip feeds the block from a bump array
+over it. Each rail has points on a 50 um pitch, the two rails are offset by 25 um, and each point lies on an M9 strap of
+its rail under a 16 um bump. At about 308 x 154 um that gives about 18 points per rail.
+
+The static IR drop is at most 2.5% per rail (17.5 mV at 0.7 V) at the typical corner, from the bump points to the cell
+pins. The analysis counts 2.5 mW for each 256x256 macro and 1.0 mW for each other macro, 24 mW in all, plus the logic's
+power from the sustained-workload activity. The drop from the package to the bumps belongs to the chip's share of the
+budget, since the drops of the two levels add.
+
+Timing plan
+-----------
+
+The slow corner is SS at 0.63 V and 100 C. Setup uses 35 ps of clock uncertainty and hold 8 ps, in both modes, and hold
+is met at the slow and fast corners. Cells and nets get 5% OCV, and the SRAMs 10%, because their only view is typical.
+
+* A macro read costs 218 ps, 240 ps with the derate, so every SRAM output is registered next to its pins. The 256-bit
+  sample-buffer words are registered at each pair and selected in the next stage.
+* Multipliers take three pipeline stages: partial products and compression, final addition, then complex sum and
+  rounding.
+* The accumulator's 40-bit add closes in one period.
+* Every synchronous port is registered at the pin, because the port budgets leave 535 ps (taps) to 765 ps (samples) of
+  the period inside the block.
+* The register-port crossing has two-flop synchronizers on the request and acknowledge. The held address, data and read
+  data are bounded by ``set_max_delay -ignore_clock_latency`` of at most one core period with ``set_false_path -hold``,
+  each with its written reason.
+* SLVT cells stay at or below 35% of all cells.
+* At the first placement the slow-corner setup slack is within 5% of the period, with scan, clock gates, OCV and
+  uncertainty included. At closure the long macro nets keep positive slack, because the late kit update adds 12% wire
+  capacitance on M1 to M3 and 6% on M4 to M7.
+
+M is set after the first placement to come nearest 50,000 placed cells. The count includes the hold buffers at the
+macro inputs (about 2,000 data, address and control pins, up to five buffers each unless the macro clock pins hang on
+the register tree), and it is confirmed on the first clock-tree run before the outline is frozen.
+
+Late kit update
+---------------
+
+A build-time script applies the kit update to a copy of the installed kit. In each Vt it bans the smallest drive of
+each four-input AOI and OAI (AOI22xp33, AOI211xp5, AOI31xp33, A2O1A1Ixp33, OAI22xp33, OAI211xp5, OAI31xp33 and
+O2A1O1Ixp33) and of XOR2 and XNOR2 (xp5), and raises the wire capacitance in the extraction rules and the flow's layer
+RC. The ECO runs on the frozen build's routed database. It keeps the outline, pins, macro placement and power grid,
+replaces all banned instances, and repairs timing at the new capacitance. Its sign-off configuration (``isic_eco``)
+uses the same limits with a ``[frozen]`` table.
