@@ -115,3 +115,89 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
 
 early: $(BUILD)/place.def
 	signoff run signoff/isic.toml --early $(BUILD)/place.def
+
+#### Finish
+
+FINISH_INPUTS = $(BUILD)/route.key $(LAYOUT_COMMON) flow/finish.tcl
+GDS_INPUTS = $(BUILD)/final.key scripts/gds_merge.py
+VIEWS_INPUTS = $(BUILD)/final.key $(LAYOUT_COMMON) flow/views.tcl constraints/isic_shift.sdc
+VIEW_CORNERS = slow typical fast
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+.PHONY: final gds views signoff
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views.done
+
+$(BUILD)/final.key: $(BUILD)/route.odb FORCE
+	$(call layout_key,$(FINISH_INPUTS),$(value run_layout))
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.key
+	$(call run_layout,flow/finish.tcl,finish)
+	cat $(BUILD)/reports/finish.txt
+
+# The GDS key holds the stream tool's version in place of the layout tool's.
+$(BUILD)/gds.key: $(BUILD)/final.def FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value stream_gds))
+	@{ klayout -v; sha256sum $(GDS_INPUTS) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The platform ships no layout for the memories, so they stay empty cells and are judged at their pins.
+define stream_gds
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BUILD)/final.def --top isic \
+	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef $(PLATFORM_DIR)/lef/fakeregfile*.lef)) \
+	  $(addprefix --gds ,$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)) \
+	  --allow-empty 'fakeram.*|fakeregfile.*' --out $(BUILD)/final.gds > $(BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
+	tail -n 2 $(BUILD)/logs/gds.log
+endef
+
+$(BUILD)/final.gds: $(BUILD)/gds.key
+	$(stream_gds)
+
+$(BUILD)/views.key: $(BUILD)/final.odb FORCE
+	$(call layout_key,$(VIEWS_INPUTS),$(value run_layout))
+
+# One session for each corner, since a session with several corners loaded mixes their delays
+VIEW_NAMES = abstract $(VIEW_CORNERS)
+
+$(BUILD)/views/%.done: export ISIC_VIEW = $*
+$(BUILD)/views/%.done: $(BUILD)/views.key
+	$(call run_layout,flow/views.tcl,views_$*)
+	cp $< $@
+
+$(BUILD)/views.done: $(foreach view,$(VIEW_NAMES),$(BUILD)/views/$(view).done)
+	cp $(BUILD)/final.v $(BUILD)/views/isic.v
+	cp constraints/isic_func.sdc constraints/isic_shift.sdc constraints/isic_common.sdc $(BUILD)/views/
+	cp $(BUILD)/views.key $@
+
+# Every stage from the sources to GDS and the views, then sign-off and the project's own checks
+signoff:
+	$(MAKE) gds views
+	@status=0; \
+	signoff run signoff/isic.toml || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	scripts/scan_shift.sh || status=1; \
+	$(MAKE) slvt-share || status=1; \
+	$(MAKE) acc-loop || status=1; \
+	$(MAKE) equivalence || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
+	exit $$status
+
+#### Continuous integration
+# The flow through placement must not leave a constraint that matches nothing, an unconstrained endpoint,
+# an illegal macro or an unconnected supply.
+
+.PHONY: check-placed ci
+check-placed: $(BUILD)/place.def
+	@mkdir -p $(BUILD)/logs
+	CHECK_DEF=$(BUILD)/place.def ISIC_BUILD_DIR=$(abspath $(BUILD)) \
+	  openroad -exit -no_splash scripts/check_placed.tcl > $(BUILD)/logs/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_placed|  )' $(BUILD)/logs/check_placed.log; \
+	  unmatched=$$(sed -n '/^check_placed: reading/,/^check_placed: constraints read/p' $(BUILD)/logs/check_placed.log | grep -c -i 'not found'); \
+	  echo "constraints matching nothing: $$unmatched"; \
+	  test $$status -eq 0 && test $$unmatched -eq 0
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Checks run on every landing. Each step is run even if an earlier one failed; the exit code is 1 if any failed.
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Sign-off's verdict line decides; FAIL and ERROR exit non-zero.
+signoff_step() {
+  signoff run signoff/isic.toml -j "$threads" "$@"
+}
+
+# model and units
+step model python3 -m pytest -q model
+step engine_unit bash tb/unit/run_engine.sh
+step datapath_unit bash tb/unit/run_conv.sh
+
+# function
+step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
+
+# flow through placement
+step place make place THREADS="$threads"
+step check_placed make check-placed
+step equivalence make equivalence THREADS="$threads"
+step early signoff_step --early build/isic/place.def --out "$out/early"
+step check_floorplan make check-floorplan
+step slvt_share make slvt-share
+step acc_loop make acc-loop
+step scan_shift bash scripts/scan_shift.sh --netlist build/isic/place.v
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
