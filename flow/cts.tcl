@@ -71,6 +71,10 @@ proc driver_inst {net} {
   return NULL
 }
 
+# Each macro clock pin gets a buffer of its own beside the nearest leaf buffer, fed from the same net, so it
+# arrives with that leaf's flops without loading the leaf (shared leaves broke the clock-slew limit).
+set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_clock_count 0
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   set leaves [tree_leaves [$block findNet $net_name]]
@@ -87,9 +91,26 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set leaf_buffer [driver_inst $best]
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    $iterm connect $best
+    continue
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name macro_clock_buffer_$macro_clock_count
+  set buffer [odb::dbInst_create $block $macro_clock_master $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  incr macro_clock_count
 }
-puts "hung [llength $macro_clocks] macro clock pins on register leaves"
+global_connect
+puts "hung [llength $macro_clocks] macro clock pins on register leaves, $macro_clock_count through buffers of their own"
 
 # Timing after the tree
 # Port budgets count from the mean clock arrival, which the constraints compute only once the tree stands.

@@ -160,6 +160,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 24
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
 
 # Routing

@@ -61,6 +61,12 @@ scheme = "qualified"
 from = ["u_reg_port.we_held", "u_reg_port.addr_held", "u_reg_port.wdata_held", "u_reg_port.rdata_held"]
 reason = "held while the synchronized request, or the synchronized acknowledge, is high"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, so the two low bits select nothing"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
