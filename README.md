@@ -1,0 +1,53 @@
+# isic: excess-delay ISI canceller
+
+isic removes the inter-symbol interference that a channel's late echoes leave in one receive antenna of an LTE/NR
+handset modem, when the delay spread exceeds the cyclic prefix. For each 4096-point OFDM symbol it remodulates the
+demapper's final decisions for the previous symbol and its first-pass decisions for this one by inverse FFT, convolves
+up to 128 late channel taps with the difference of the two remodulated tails, subtracts the result from the head of
+the received symbol and takes the forward FFT. One shared radix-2^4 single-delay-feedback engine does all three
+transforms. The block is flat, in ASAP7 at 800 MHz, with 18 SRAM macros, and the modem holds four of them.
+
+![Routed layout, run r03](doc/isic_layout.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst) and
+the integration notes in [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/runs.rst).
+
+## Status
+
+The design is **not signed off**. Every item that is not met yet stands in [signoff/pending](signoff/pending) with its
+figure. The RTL is not frozen, and the late kit update (ECO) has not been started.
+
+## Targets and results
+
+| target | limit | result | from |
+|---|---|---|---|
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns | setup WNS +33.3 ps, TNS 0 after routing (flow's extraction) | r03, ad0f15d |
+| hold at SS and FF | 0 ps | +10.6 ps after routing (flow, both corners) | r03, ad0f15d |
+| uncertainty, port budgets, derates | setup 35 ps, hold 8 ps; 450/600/680/560 ps, register port 2.0 ns | in the SDC; sign-off's sdc, constrained and exceptions checks pass on the placed design | early run on r03 |
+| outline | 2:1, west to east, 53% starting utilization | die 319.896 x 162.000 um, core 315.576 x 157.680 um, 53.03% | floorplan check, r03 |
+| routing layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | r03 |
+| SLVT share | at most 35% of cells | 4.2% at synthesis, 0.6% after routing | synthesis of 012ab5e, r03 |
+| convolver accumulate | one-cycle loop | one-cycle loop, 858.8 ps of slack with ideal clocks | accumulator-loop check on the synthesized netlist |
+| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 at M = 2 | 16,287 | testbench run workload, e5cc70f |
+| decision loop, no contention | 12,900 + 8,192/M = 16,996 at M = 2 | 16,310 | testbench run loop, e5cc70f |
+| convolver MACs M | 2 to 4, nearest 50,000 placed cells | 2 (60,188 placed, 65,880 routed) | r03 |
+| static IR drop | at most 2.5% per rail | not measured yet | |
+| late kit update | no banned cell, every target at the new capacitance | not started | |
+
+## Building and testing
+
+The tools the project needs are the machine's synthesis, place-and-route, simulation and equivalence tools (named in
+[tools/README.rst](tools/README.rst)), Verilator, OpenROAD, KLayout, Python 3 with numpy and pytest, and the `signoff`
+command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/isic.toml` counts as signed off.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model's tests, the unit testbenches, sign-off's function checks (testbench, coverage, mutants), the flow
+through placement with its gate on constraints, macros and supplies, the equivalence check, sign-off's early check on
+the placed design, and the project's own floorplan, SLVT, accumulator-loop and scan-shift checks.
+
+Other targets: `make synth`, `make place`, `make route`, `make equivalence`, `make check-floorplan`, `make picture`.
+Every stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
