@@ -182,7 +182,8 @@ def errors_case(seed):
              traffic.decision(3, beats=4097), traffic.decision(5), traffic.decision(6), traffic.decision(7)]
     short = traffic.taps.copy()
     short[100:] = 0
-    taps = [traffic.tap_set(2, length=100, taps=short), traffic.tap_set(6, length=130)]
+    taps = [traffic.tap_set(2, length=100, taps=short), traffic.tap_set(6, length=130),
+            traffic.tap_set(10, length=80)]
     notes = """\
 Error handling. Sample indices 2, 3, 4, 5, 6, 7, 8, 9, 10, the first one after reset.
 Offer every packet ahead of need, in file order, on all four streams.
@@ -197,9 +198,14 @@ so the final packet of index 7 reaches the head while the symbol of index 7 stil
 one of index 6: that symbol is left uncorrected and the packet is kept for the symbol of index 8.
 No final packet of index 8 is sent, because index 9 has no predecessor.
 Taps: the first set has 100 taps (tuser 2), the second has 130 beats (cut to 128) and tuser 6,
-so it replaces the first set from the symbol of index 6 on.
+so it replaces the first set from the symbol of index 6 on. The third set has 80 taps and tuser 10.
+It follows the cut packet, so it is only taken if the cut ends at the tlast of the long packet.
 """
-    return write_case("errors", samples, first, final, taps, notes)
+    result = write_case("errors", samples, first, final, taps, notes)
+    kept = process(samples, first, final, taps[:2])
+    if np.array_equal(result.tones[-1], kept.tones[-1]):
+        raise ValueError("errors: the third tap set does not change the tones")
+    return result
 
 
 def deadline_case(seed):
@@ -209,7 +215,7 @@ def deadline_case(seed):
     samples = [traffic.sample(position) for position in range(5)]
     first = [traffic.decision(position) for position in range(5)]
     final = [traffic.decision(0), traffic.decision(1), traffic.decision(2), traffic.decision(3)]
-    taps = [traffic.tap_set(7)]
+    taps = [traffic.tap_set(7), traffic.tap_set(9, length=96)]
     notes = """\
 Deadline. Sample indices 7, 8, 9, 10, 11, the first one after reset. DEADLINE is written with 0x2000.
 Offer every sample, first-pass and tap packet ahead of need. On the final stream offer only the
@@ -217,8 +223,14 @@ first packet (index 7) at first, then hold the stream idle (tvalid low) until TO
 which means the symbol of index 9 waited DEADLINE cycles for the final packet of index 8 and was
 left uncorrected. Then offer the remaining final packets in file order: the late packet of
 index 8 is dropped as a mismatch, and the packets of index 9 and 10 serve the next symbols.
+Taps: the first set has 128 taps (tuser 7). The second has 96 taps and tuser 9, the symbol left
+uncorrected, so it becomes active when that symbol's FFT starts and serves indices 10 and 11.
 """
-    return write_case("deadline", samples, first, final, taps, notes, deadline=0x2000, skipped={2: "final"})
+    result = write_case("deadline", samples, first, final, taps, notes, deadline=0x2000, skipped={2: "final"})
+    kept = process(samples, first, final, taps[:1], skipped={2: "final"})
+    if any(np.array_equal(result.tones[position], kept.tones[position]) for position in (3, 4)):
+        raise ValueError("deadline: the second tap set does not change the tones")
+    return result
 
 
 def first_case(seed):

@@ -437,9 +437,12 @@ module isic_tb;
     end
   end
 
-  // four-phase order of reg_ack
+  // Four-phase order of reg_ack. The order checks resume on the third edge after reg_rst_n was last low,
+  // because a pulse shorter than the synchronizer leaves the port open for two more edges, and an
+  // acknowledge may still rise there after the host has abandoned its access.
   logic previous_ack;
   logic previous_req;
+  int reg_high_edges;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b0) begin
@@ -447,8 +450,9 @@ module isic_tb;
         fail("reg_ack high during register-port reset");
       end
       reg_low_edges++;
+      reg_high_edges = 0;
     end else begin
-      if (out_of_reset && reg_low_edges == 0) begin
+      if (out_of_reset && reg_high_edges >= 2) begin
         if (reg_ack === 1'b1 && previous_ack === 1'b0 && previous_req !== 1'b1) begin
           fail("reg_ack rose without a request");
         end
@@ -457,6 +461,7 @@ module isic_tb;
         end
       end
       reg_low_edges = 0;
+      reg_high_edges++;
     end
     previous_ack = reg_ack;
     previous_req = reg_req;
@@ -1064,12 +1069,13 @@ module isic_tb;
     join_none
   endtask
 
-  // core reset at every clock of a register access
+  // Core reset at every clock of a register access. The read goes to CONTROL, which holds its reset value
+  // before and after, so that a repeated access that lost its address would return CAPABILITY instead.
   task automatic reset_during_register_access(input int offset, input bit write);
     logic [31:0] value;
     bit completed;
     fork
-      reg_access(write, write ? ADDR_DEADLINE : ADDR_CAPABILITY, DEADLINE_RESET, value, completed);
+      reg_access(write, write ? ADDR_DEADLINE : ADDR_CONTROL, DEADLINE_RESET, value, completed);
       begin
         @(posedge clk);
         while (reg_req !== 1'b1) @(posedge clk);
@@ -1081,13 +1087,30 @@ module isic_tb;
     join
     if (!completed) begin
       fail($sformatf("register access cut by a core reset %0d cycles into it did not finish", offset));
-    end else if (!write && value !== macs) begin
-      fail($sformatf("CAPABILITY read with a core reset %0d cycles into it gave %08h", offset, value));
+    end else if (!write && value !== CONTROL_RESET) begin
+      fail($sformatf("CONTROL read with a core reset %0d cycles into it gave %08h", offset, value));
     end
+  endtask
+
+  // A core reset pulse that spans one rising edge must still run the whole reset
+  task automatic core_reset_pulse();
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_DEADLINE, 32'h0000_0123);
+    reg_write(ADDR_TWIDDLE_ADDR, 32'h0000_0042);
+    @(posedge clk);
+    #(period_ns - EDGE_LEAD_NS);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    restart_epoch++;
+    wait_cycles(16);
+    check_reset_values("after a one-cycle core reset");
   endtask
 
   task automatic run_reset_core();
     hold_all();
+    core_reset_pulse();
     for (int offset = 0; offset < 48; offset++) begin
       reset_during_register_access(offset, offset % 2);
     end
@@ -1115,6 +1138,36 @@ module isic_tb;
     check_pass(symbols * 40000);
   endtask
 
+  // One-edge register-port reset during a read. The host abandons the read, and from the third edge
+  // after the pulse its acknowledge must not appear, which needs the port to run its whole reset.
+  task automatic reg_reset_pulse(input int offset, input logic [31:0] deadline);
+    logic [31:0] value;
+    bit completed;
+    fork
+      reg_access(0, ADDR_DEADLINE, 0, value, completed);
+      begin
+        @(posedge reg_clk);
+        while (reg_req !== 1'b1) @(posedge reg_clk);
+        repeat (offset) @(posedge reg_clk);
+        #(REG_HALF_NS);
+        reg_rst_n = 1'b0;
+        @(posedge reg_clk);
+        #(REG_HALF_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+    repeat (2) @(posedge reg_clk);
+    repeat (40) begin
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack for a read abandoned by a one-cycle register-port reset %0d cycles in", offset));
+        break;
+      end
+    end
+    reg_expect(ADDR_DEADLINE, '1, deadline, "DEADLINE after a one-cycle register-port reset");
+  endtask
+
   // register-port reset at every cycle of an access
   task automatic run_reset_reg();
     logic [31:0] deadline;
@@ -1134,6 +1187,9 @@ module isic_tb;
           reg_reset_before_edge(1, deadline);
         end
       join
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      reg_reset_pulse(offset, deadline);
     end
     if (source_word[SAMPLES] == 0 || tone_symbol >= symbols) begin
       fail("register-port resets did not land in mid-traffic");
@@ -1331,6 +1387,7 @@ module isic_tb;
     out_of_reset = 0;
     core_low_edges = 0;
     reg_low_edges = 0;
+    reg_high_edges = 0;
     tone_epoch = -1;
     tone_symbol = 0;
     tone_position = 0;
