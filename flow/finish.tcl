@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 # Fill
 # Every site of every row must hold a cell, because the layout deck checks the implant and well layers across
-# the rows. Routing leaves the rows filled, so this only closes gaps that a later edit opened. Taps stay.
+# the rows. The routing stage already fills them, so this only closes gaps that a later edit opened.
 filler_placement $fill_cells
 
 # Supplies
