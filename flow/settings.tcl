@@ -116,8 +116,8 @@ set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 2.16}
 set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 2.16}
 set m7_strap {width 0.544 spacing 5.936 pitch 12.96 offset 3.24}
-set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 6.25}
-set m9_strap {width 1.6 spacing 23.4 pitch 50.0 offset 12.5}
+set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 1.5}
+set m9_strap {width 2.0 spacing 3.0 pitch 10.0 offset 1.5}
 # The default via arrays between M6 and M7, and between M8 and M9, break the layout deck's cut spacing.
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}

@@ -76,51 +76,51 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # Power
 # The chip's bumps sit on a 50 um pitch over the block, each rail on its own M9 straps and the two rails 25 um
-# apart. Each bump is fed as three points along the strap under its 16 um pad. The points follow the M9 straps
-# of the power grid (VSS from x = 14.66 um, VDD from 39.66 um, each every 50 um) and the bump rows at y = 31, 81
-# and 131 um on the outline of 319.896 by 162 um.
+# apart. Each bump is fed as three points along the strap under its 16 um pad. The M9 straps run every 10 um for
+# each rail (VSS from x = 3.66 um, VDD from 8.66 um); the bumps land on VSS at x = 13.66 um and VDD at 38.66 um,
+# each every 50 um, in rows at y = 31, 81 and 131 um on the outline of 319.896 by 162 um.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 39.66, 25.0], ["M9", 39.66, 31.0], ["M9", 39.66, 37.0],
-  ["M9", 39.66, 75.0], ["M9", 39.66, 81.0], ["M9", 39.66, 87.0],
-  ["M9", 39.66, 125.0], ["M9", 39.66, 131.0], ["M9", 39.66, 137.0],
-  ["M9", 89.66, 25.0], ["M9", 89.66, 31.0], ["M9", 89.66, 37.0],
-  ["M9", 89.66, 75.0], ["M9", 89.66, 81.0], ["M9", 89.66, 87.0],
-  ["M9", 89.66, 125.0], ["M9", 89.66, 131.0], ["M9", 89.66, 137.0],
-  ["M9", 139.66, 25.0], ["M9", 139.66, 31.0], ["M9", 139.66, 37.0],
-  ["M9", 139.66, 75.0], ["M9", 139.66, 81.0], ["M9", 139.66, 87.0],
-  ["M9", 139.66, 125.0], ["M9", 139.66, 131.0], ["M9", 139.66, 137.0],
-  ["M9", 189.66, 25.0], ["M9", 189.66, 31.0], ["M9", 189.66, 37.0],
-  ["M9", 189.66, 75.0], ["M9", 189.66, 81.0], ["M9", 189.66, 87.0],
-  ["M9", 189.66, 125.0], ["M9", 189.66, 131.0], ["M9", 189.66, 137.0],
-  ["M9", 239.66, 25.0], ["M9", 239.66, 31.0], ["M9", 239.66, 37.0],
-  ["M9", 239.66, 75.0], ["M9", 239.66, 81.0], ["M9", 239.66, 87.0],
-  ["M9", 239.66, 125.0], ["M9", 239.66, 131.0], ["M9", 239.66, 137.0],
-  ["M9", 289.66, 25.0], ["M9", 289.66, 31.0], ["M9", 289.66, 37.0],
-  ["M9", 289.66, 75.0], ["M9", 289.66, 81.0], ["M9", 289.66, 87.0],
-  ["M9", 289.66, 125.0], ["M9", 289.66, 131.0], ["M9", 289.66, 137.0],
+  ["M9", 38.66, 25.0], ["M9", 38.66, 31.0], ["M9", 38.66, 37.0],
+  ["M9", 38.66, 75.0], ["M9", 38.66, 81.0], ["M9", 38.66, 87.0],
+  ["M9", 38.66, 125.0], ["M9", 38.66, 131.0], ["M9", 38.66, 137.0],
+  ["M9", 88.66, 25.0], ["M9", 88.66, 31.0], ["M9", 88.66, 37.0],
+  ["M9", 88.66, 75.0], ["M9", 88.66, 81.0], ["M9", 88.66, 87.0],
+  ["M9", 88.66, 125.0], ["M9", 88.66, 131.0], ["M9", 88.66, 137.0],
+  ["M9", 138.66, 25.0], ["M9", 138.66, 31.0], ["M9", 138.66, 37.0],
+  ["M9", 138.66, 75.0], ["M9", 138.66, 81.0], ["M9", 138.66, 87.0],
+  ["M9", 138.66, 125.0], ["M9", 138.66, 131.0], ["M9", 138.66, 137.0],
+  ["M9", 188.66, 25.0], ["M9", 188.66, 31.0], ["M9", 188.66, 37.0],
+  ["M9", 188.66, 75.0], ["M9", 188.66, 81.0], ["M9", 188.66, 87.0],
+  ["M9", 188.66, 125.0], ["M9", 188.66, 131.0], ["M9", 188.66, 137.0],
+  ["M9", 238.66, 25.0], ["M9", 238.66, 31.0], ["M9", 238.66, 37.0],
+  ["M9", 238.66, 75.0], ["M9", 238.66, 81.0], ["M9", 238.66, 87.0],
+  ["M9", 238.66, 125.0], ["M9", 238.66, 131.0], ["M9", 238.66, 137.0],
+  ["M9", 288.66, 25.0], ["M9", 288.66, 31.0], ["M9", 288.66, 37.0],
+  ["M9", 288.66, 75.0], ["M9", 288.66, 81.0], ["M9", 288.66, 87.0],
+  ["M9", 288.66, 125.0], ["M9", 288.66, 131.0], ["M9", 288.66, 137.0],
 ]
 sources.VSS = [
-  ["M9", 14.66, 25.0], ["M9", 14.66, 31.0], ["M9", 14.66, 37.0],
-  ["M9", 14.66, 75.0], ["M9", 14.66, 81.0], ["M9", 14.66, 87.0],
-  ["M9", 14.66, 125.0], ["M9", 14.66, 131.0], ["M9", 14.66, 137.0],
-  ["M9", 64.66, 25.0], ["M9", 64.66, 31.0], ["M9", 64.66, 37.0],
-  ["M9", 64.66, 75.0], ["M9", 64.66, 81.0], ["M9", 64.66, 87.0],
-  ["M9", 64.66, 125.0], ["M9", 64.66, 131.0], ["M9", 64.66, 137.0],
-  ["M9", 114.66, 25.0], ["M9", 114.66, 31.0], ["M9", 114.66, 37.0],
-  ["M9", 114.66, 75.0], ["M9", 114.66, 81.0], ["M9", 114.66, 87.0],
-  ["M9", 114.66, 125.0], ["M9", 114.66, 131.0], ["M9", 114.66, 137.0],
-  ["M9", 164.66, 25.0], ["M9", 164.66, 31.0], ["M9", 164.66, 37.0],
-  ["M9", 164.66, 75.0], ["M9", 164.66, 81.0], ["M9", 164.66, 87.0],
-  ["M9", 164.66, 125.0], ["M9", 164.66, 131.0], ["M9", 164.66, 137.0],
-  ["M9", 214.66, 25.0], ["M9", 214.66, 31.0], ["M9", 214.66, 37.0],
-  ["M9", 214.66, 75.0], ["M9", 214.66, 81.0], ["M9", 214.66, 87.0],
-  ["M9", 214.66, 125.0], ["M9", 214.66, 131.0], ["M9", 214.66, 137.0],
-  ["M9", 264.66, 25.0], ["M9", 264.66, 31.0], ["M9", 264.66, 37.0],
-  ["M9", 264.66, 75.0], ["M9", 264.66, 81.0], ["M9", 264.66, 87.0],
-  ["M9", 264.66, 125.0], ["M9", 264.66, 131.0], ["M9", 264.66, 137.0],
-  ["M9", 314.66, 25.0], ["M9", 314.66, 31.0], ["M9", 314.66, 37.0],
-  ["M9", 314.66, 75.0], ["M9", 314.66, 81.0], ["M9", 314.66, 87.0],
-  ["M9", 314.66, 125.0], ["M9", 314.66, 131.0], ["M9", 314.66, 137.0],
+  ["M9", 13.66, 25.0], ["M9", 13.66, 31.0], ["M9", 13.66, 37.0],
+  ["M9", 13.66, 75.0], ["M9", 13.66, 81.0], ["M9", 13.66, 87.0],
+  ["M9", 13.66, 125.0], ["M9", 13.66, 131.0], ["M9", 13.66, 137.0],
+  ["M9", 63.66, 25.0], ["M9", 63.66, 31.0], ["M9", 63.66, 37.0],
+  ["M9", 63.66, 75.0], ["M9", 63.66, 81.0], ["M9", 63.66, 87.0],
+  ["M9", 63.66, 125.0], ["M9", 63.66, 131.0], ["M9", 63.66, 137.0],
+  ["M9", 113.66, 25.0], ["M9", 113.66, 31.0], ["M9", 113.66, 37.0],
+  ["M9", 113.66, 75.0], ["M9", 113.66, 81.0], ["M9", 113.66, 87.0],
+  ["M9", 113.66, 125.0], ["M9", 113.66, 131.0], ["M9", 113.66, 137.0],
+  ["M9", 163.66, 25.0], ["M9", 163.66, 31.0], ["M9", 163.66, 37.0],
+  ["M9", 163.66, 75.0], ["M9", 163.66, 81.0], ["M9", 163.66, 87.0],
+  ["M9", 163.66, 125.0], ["M9", 163.66, 131.0], ["M9", 163.66, 137.0],
+  ["M9", 213.66, 25.0], ["M9", 213.66, 31.0], ["M9", 213.66, 37.0],
+  ["M9", 213.66, 75.0], ["M9", 213.66, 81.0], ["M9", 213.66, 87.0],
+  ["M9", 213.66, 125.0], ["M9", 213.66, 131.0], ["M9", 213.66, 137.0],
+  ["M9", 263.66, 25.0], ["M9", 263.66, 31.0], ["M9", 263.66, 37.0],
+  ["M9", 263.66, 75.0], ["M9", 263.66, 81.0], ["M9", 263.66, 87.0],
+  ["M9", 263.66, 125.0], ["M9", 263.66, 131.0], ["M9", 263.66, 137.0],
+  ["M9", 313.66, 25.0], ["M9", 313.66, 31.0], ["M9", 313.66, 37.0],
+  ["M9", 313.66, 75.0], ["M9", 313.66, 81.0], ["M9", 313.66, 87.0],
+  ["M9", 313.66, 125.0], ["M9", 313.66, 131.0], ["M9", 313.66, 137.0],
 ]
