@@ -576,8 +576,9 @@ axis west to east:
    width = sqrt(2 x core area),  height = width / 2
 
 The plan's estimate of 6,000 to 7,500 um2 of cells gives a core of 46,200 to 49,000 um2, about 304 x 152 um to
-313 x 157 um. The die adds a margin for the pins on each side, twice as wide on the west and east as on the north and
-south, so that die and core are both 2:1. The outline is computed from the cell area of the first synthesis and is
+313 x 157 um. The first synthesis of the complete RTL gave 7,917 um2 of cells, so the core is (18,470 + 7,917) / 0.53
+= 49,790 um2, which the floorplan rounds to the row and site grid as 315.576 x 157.680 um (53.0%). With 2.16 um
+margins the die is 319.896 x 162.000 um. This outline is frozen at RTL freeze. The die adds a margin of 2.16 um for the pins on each side. The outline is computed from the cell area of the first synthesis and is
 frozen at RTL freeze. The floorplan script takes all positions from the die size and the macros' LEF sizes by query.
 
 Placement
@@ -619,7 +620,8 @@ Power grid
 ~~~~~~~~~~
 
 Signals and clocks use M1 to M7, and M8 and M9 carry only power. The grid has M1 rails along the rows, M5 and M6 straps
-over the logic and over the macros' M4 supply pins, and an M8 and M9 mesh. The chip feeds the block from a bump array
+over the logic and over the macros' M4 supply pins, and an M8 and M9 mesh of 2 um straps (the layers' widest)
+on a 10 um pitch for each rail. The chip feeds the block from a bump array
 over it. Each rail has points on a 50 um pitch, the two rails are offset by 25 um, and each point lies on an M9 strap of
 its rail under a 16 um bump. At about 308 x 154 um that gives about 18 points per rail.
 

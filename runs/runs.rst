@@ -48,5 +48,15 @@ scan flops, the clock gate, 5% OCV and 35 ps setup uncertainty, as the flow repo
      - 0
      - 65,880
      - 10,020
+   * - r04
+     - 3144c1a (grid), RTL of 012ab5e
+     - detailed routing and fill
+     - +27.4
+     - 0
+     - +10.2
+     - not recorded
+     - 0
+     - 63,945
+     - 9,863
 
-Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`.
+Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`.

@@ -15,15 +15,21 @@ the integration notes in [doc/integration.rst](doc/integration.rst). Runs are re
 
 ## Status
 
-The design is **not signed off**. Every item that is not met yet stands in [signoff/pending](signoff/pending) with its
-figure. The RTL is not frozen, and the late kit update (ECO) has not been started.
+The design is **not signed off**. The first complete `signoff run` (run r04) passed 24 checks, among them slack in
+both modes at both corners, drc, lvs, routing and the testbench on both netlists; every item that is not met yet
+stands in [signoff/pending](signoff/pending) with its figure. The main miss is static IR drop at the register files
+on the east edge. The late kit update (ECO) has not been started.
+
+RTL freeze is declared at commit 3b7ca40, with M = 2 and the outline fixed at a die of 319.896 x 162.000 um (core
+315.576 x 157.680 um, 53.0% starting utilization). From here an RTL change needs a reason from a report, a review or
+a failing test, recorded with it.
 
 ## Targets and results
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns | setup WNS +33.3 ps, TNS 0 after routing (flow's extraction) | r03, ad0f15d |
-| hold at SS and FF | 0 ps | +10.6 ps after routing (flow, both corners) | r03, ad0f15d |
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns | sign-off setup slack +45.2 ps in every mode | complete sign-off on r03, ad0f15d |
+| hold at SS and FF | 0 ps | sign-off hold slack +8.3 ps | complete sign-off on r03, ad0f15d |
 | uncertainty, port budgets, derates | setup 35 ps, hold 8 ps; 450/600/680/560 ps, register port 2.0 ns | in the SDC; sign-off's sdc, constrained and exceptions checks pass on the placed design | early run on r03 |
 | outline | 2:1, west to east, 53% starting utilization | die 319.896 x 162.000 um, core 315.576 x 157.680 um, 53.03% | floorplan check, r03 |
 | routing layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | r03 |
@@ -32,7 +38,10 @@ figure. The RTL is not frozen, and the late kit update (ECO) has not been starte
 | cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 at M = 2 | 16,287 | testbench run workload, e5cc70f |
 | decision loop, no contention | 12,900 + 8,192/M = 16,996 at M = 2 | 16,310 | testbench run loop, e5cc70f |
 | convolver MACs M | 2 to 4, nearest 50,000 placed cells | 2 (60,188 placed, 65,880 routed) | r03 |
-| static IR drop | at most 2.5% per rail | not measured yet | |
+| static IR drop | at most 2.5% per rail | 7.0% VDD, 4.2% VSS, at the east-edge register files (pending) | r04, 3144c1a |
+| clock-pin slew at TT | at most 60 ps | 92.7 ps on 187 pins in the complete run; 29.3 ps estimated after the fix (pending) | r04, cf365f0 |
+| DRC, LVS, routing | no class beyond a stock block's; clean | pass | complete sign-off on r03, ad0f15d |
+| power on the workload | | 81.1 mW | complete sign-off on r03, ad0f15d |
 | late kit update | no banned cell, every target at the new capacitance | not started | |
 
 ## Building and testing
@@ -49,5 +58,7 @@ It runs the model's tests, the unit testbenches, sign-off's function checks (tes
 through placement with its gate on constraints, macros and supplies, the equivalence check, sign-off's early check on
 the placed design, and the project's own floorplan, SLVT, accumulator-loop and scan-shift checks.
 
-Other targets: `make synth`, `make place`, `make route`, `make equivalence`, `make check-floorplan`, `make picture`.
+Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (hand-off LEF, Liberty per
+corner, netlist, SDC), `make equivalence`, `make check-floorplan`, `make picture`, and `make signoff`, which rebuilds
+every stage from the sources to GDS and runs the sign-off command and the project's own checks.
 Every stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
