@@ -54,3 +54,12 @@ define run_acc_loop_check
 	  status=$$?; grep -E '^accumulator' $(BUILD)/acc_loop.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^accumulator loop: PASS' $(BUILD)/acc_loop.log; then exit 1; fi
 endef
+
+# Four-state run of the whole RTL: no control output may be unknown once reset has acted
+define run_four_state
+	mkdir -p $(BUILD)/four_state
+	cd $(BUILD)/four_state && poppy sim --top isic_xcheck_tb $(abspath $(RTL_FILES)) $(abspath $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)) \
+	  $(abspath tests/four_state/isic_xcheck_tb.sv) > four_state.log 2>&1; \
+	  status=$$?; grep -E 'XCHECK|unknown' four_state.log | head -n 10; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' four_state.log
+endef
