@@ -199,5 +199,10 @@ check-placed: $(BUILD)/place.def
 	  echo "constraints matching nothing: $$unmatched"; \
 	  test $$status -eq 0 && test $$unmatched -eq 0
 
+# Four-state simulation of the RTL after reset
+.PHONY: four-state
+four-state:
+	$(run_four_state)
+
 ci:
 	bash scripts/ci.sh

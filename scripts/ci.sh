@@ -33,6 +33,7 @@ signoff_step() {
 step model python3 -m pytest -q model
 step engine_unit bash tb/unit/run_engine.sh
 step datapath_unit bash tb/unit/run_conv.sh
+step four_state make four-state
 
 # function
 step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
