@@ -54,9 +54,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the unit testbenches, sign-off's function checks (testbench, coverage, mutants), the flow
-through placement with its gate on constraints, macros and supplies, the equivalence check, sign-off's early check on
-the placed design, and the project's own floorplan, SLVT, accumulator-loop and scan-shift checks.
+It runs the model's tests, the unit testbenches, a four-state run of the RTL, sign-off's function checks (testbench,
+coverage, mutants), the flow through placement with its gate on constraints, macros and supplies, the equivalence
+check, sign-off's early check on the placed design, and the project's own floorplan, SLVT, accumulator-loop and
+scan-shift checks.
 
 Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (hand-off LEF, Liberty per
 corner, netlist, SDC), `make equivalence`, `make check-floorplan`, `make picture`, and `make signoff`, which rebuilds
