@@ -15,8 +15,8 @@ link_design isic
 set ::env(ISIC_TEST_PINS_FREE) 1
 read_sdc $sdc_file
 
-# Outline from the netlist
-# The core is sized so that the synthesized cells and the macros fill 53% of it, as a 2:1 rectangle.
+# Outline
+# The frozen outline is a setting; the report gives the starting utilization that the present netlist reaches in it.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -29,13 +29,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_sites [expr {int(round(sqrt($core_target * $core_aspect) / $site_width))}]
-set core_rows [expr {int(round($core_target / ($core_sites * $site_width) / $row_height))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+lassign $core_size core_width core_height
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -58,10 +58,11 @@ set row_height 0.270
 set site_width 0.054
 
 # Floorplan
-# Starting utilization counts the synthesized cells and the macros over the core.
-set core_utilization 0.53
-set core_aspect 2.0
+# The outline was frozen at RTL freeze, sized from the first synthesis for 53% starting utilization as a 2:1 core
+# (derived in the specification, section "Floorplan"). It stays fixed whatever the netlist now holds.
+set die_size {319.896 162.000}
 set core_margin 2.16
+set core_size {315.576 157.680}
 set channel_width 16.0
 # The sample-buffer pairs share one channel for 1,046 pins, which needs more vertical tracks than 16 um gives.
 set sample_channel_width 24.0

@@ -6,6 +6,8 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set target_utilization 53.0
 set utilization_tolerance 0.5
 set target_aspect 2.0
+set frozen_die {319.896 162.000}
+set frozen_core {315.576 157.680}
 set aspect_tolerance 0.02
 set min_channel 16.0
 set min_edge_clearance 30.0
@@ -79,9 +81,16 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set utilization [expr {100.0 * $synthesized_area / $core_area}]
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% of the core (cells and macros of the netlist, %.1f um2)" $utilization $synthesized_area]
-verdict utilization_setting [expr {abs(100.0 * $core_utilization - $target_utilization) < 1e-6}] \
-  "flow setting $core_utilization"
+  [format "%.2f%% of the core against %.1f%% (cells and macros of the netlist, %.1f um2)" \
+    $utilization $target_utilization $synthesized_area]
+
+# Frozen outline, in the placed design and in the flow's settings
+set die [$block getDieArea]
+set placed_outline [format "die %.3f x %.3f, core %.3f x %.3f" [um [$die dx]] [um [$die dy]] $core_width $core_height]
+set frozen_outline [format "die %.3f x %.3f, core %.3f x %.3f" {*}$frozen_die {*}$frozen_core]
+set setting_outline [format "die %.3f x %.3f, core %.3f x %.3f" {*}$die_size {*}$core_size]
+verdict outline_frozen [expr {$placed_outline eq $frozen_outline && $setting_outline eq $frozen_outline}] \
+  "placed $placed_outline; settings $setting_outline; frozen $frozen_outline"
 
 # Macros: orientation, core edges, spacing and pin channels
 # A macro with another macro between it and an edge is held to the spacing rule instead.

@@ -121,3 +121,20 @@ min = 0
 figure = "bench_macs"
 min = 2
 max = 4
+
+# Outline, fixed at RTL freeze: 2:1 core, long axis west to east, sized for 53% starting utilization
+# (cells of the first synthesis and the 18 macros over a core of 315.576 x 157.680 um), die 319.896 x 162.000 um.
+[[goal]]
+figure = "die_area_um2"
+min = 51800
+max = 51850
+
+[[goal]]
+figure = "die_width_um"
+min = 319.85
+max = 319.95
+
+[[goal]]
+figure = "die_height_um"
+min = 161.95
+max = 162.05
