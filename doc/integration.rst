@@ -101,10 +101,28 @@ set whose last beat arrives after the convolution of its symbol has started wait
 Power
 -----
 
-The block has no power pins on its edges. It assumes that the chip feeds it from a bump array over it, with each rail
-at points on a 50 um pitch, the two rails offset by 25 um, and each point on an M9 strap of its rail under a 16 um
-bump. The block's share of the IR budget is 2.5% per rail, counted from those points to the cells. Drop in the package
-and above the bumps is the chip's share.
+The block has no power pins on its edges. The chip feeds it from a bump array over it, and the IR-drop figures assume
+exactly this array, with the block's lower-left corner at (0, 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Rail
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - VDD
+     - 13.66 + 50 i, i = 0 to 6 (13.66 to 313.66)
+     - 31, 81, 131
+   * - VSS
+     - 38.66 + 50 i, i = 0 to 5 (38.66 to 288.66)
+     - 31, 81, 131
+
+Each bump has a 16 um pad that sits midway between two M9 straps of its rail (they run every 10 um, VDD from
+x = 8.66 um and VSS from x = 3.66 um) and lands on both. The analysis feeds each strap under a pad at three points
+6 um apart. The VDD bump at x = 313.66 um has only the strap at 308.66 um under it, the last VDD strap. The block's
+share of the IR budget is 2.5% per rail, counted from those points to the cells. Drop in the package and above the
+bumps is the chip's share. A chip whose bumps land elsewhere over the block must repeat the analysis.
 
 Pins
 ----

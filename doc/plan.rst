@@ -578,8 +578,11 @@ axis west to east:
 The plan's estimate of 6,000 to 7,500 um2 of cells gives a core of 46,200 to 49,000 um2, about 304 x 152 um to
 313 x 157 um. The first synthesis of the complete RTL gave 7,917 um2 of cells, so the core is (18,470 + 7,917) / 0.53
 = 49,790 um2, which the floorplan rounds to the row and site grid as 315.576 x 157.680 um (53.0%). With 2.16 um
-margins the die is 319.896 x 162.000 um. This outline is frozen at RTL freeze. The die adds a margin of 2.16 um for the pins on each side. The outline is computed from the cell area of the first synthesis and is
-frozen at RTL freeze. The floorplan script takes all positions from the die size and the macros' LEF sizes by query.
+margins for the pins on each side the die is 319.896 x 162.000 um (51,825 um2).
+
+This outline was frozen at RTL freeze and is a fixed setting of the floorplan stage, so a later netlist moves no pin or
+macro. The floorplan check reports the starting utilization that the present netlist reaches in the frozen core,
+against the 53%. The floorplan script takes all other positions from the outline and the macros' LEF sizes by query.
 
 Placement
 ~~~~~~~~~
@@ -619,11 +622,21 @@ without them, and the tap rule is checked on each placement. Channels between ma
 Power grid
 ~~~~~~~~~~
 
-Signals and clocks use M1 to M7, and M8 and M9 carry only power. The grid has M1 rails along the rows, M5 and M6 straps
-over the logic and over the macros' M4 supply pins, and an M8 and M9 mesh of 2 um straps (the layers' widest)
-on a 10 um pitch for each rail. The chip feeds the block from a bump array
-over it. Each rail has points on a 50 um pitch, the two rails are offset by 25 um, and each point lies on an M9 strap of
-its rail under a 16 um bump. At about 308 x 154 um that gives about 18 points per rail.
+Signals and clocks use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails along the rows, M5
+straps every 4.32 um over the logic, M6 straps every 4.32 um and M7 straps every 6.48 um for each rail (the rails
+alternate, so an M7 strap of one or the other rail comes every 3.24 um), and an M8 and M9 mesh of 2 um straps (the
+layers' widest) on a 10 um pitch for each rail. Over the macros the M5 straps run every 2.16 um from 1.08 um inside the
+macro edge, across the macros' M4 supply pins, and meet the M6 straps above them.
+
+The macro pitches come from the narrowest macro. The 32x46 register file is 6.08 um wide, and its M4 supply pins are
+0.096 um high, so each crossing with an M5 strap takes one via cut of about 12 ohm. With straps every 4.32 um from
+2.16 um in, it had one strap of each rail, fed through two M6 straps and no M7 strap of VDD, and it dropped 7.0% on
+VDD with the 10 um mesh (run r04). It now has three M5 pairs, four M6 straps of each rail across its 16.8 um height
+and an M7 strap of each rail over it.
+
+The chip feeds the block from a bump array over it. Each rail has bumps on a 50 um pitch in both directions, and the
+two rails are offset by 25 um along the rows. The integration notes give the positions. Each 16 um bump lies midway
+between two M9 straps of its rail, so it feeds both, and the array covers the outline with 21 VDD and 18 VSS bumps.
 
 The static IR drop is at most 2.5% per rail (17.5 mV at 0.7 V) at the typical corner, from the bump points to the cell
 pins. The analysis counts 2.5 mW for each 256x256 macro and 1.0 mW for each other macro, 24 mW in all, plus the logic's

@@ -21,6 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $report_dir/route.congestion.rpt
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -28,6 +29,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+# Overflow
+# The global router is run without -allow_congestion, so it stops the stage when any gcell edge is short of real
+# tracks. Edges that only exceed the capacity left after the layer adjustments are counted here.
+set congestion [open $report_dir/route.congestion.rpt]
+set reserve_overflow [regexp -all -line {^violation type:} [read $congestion]]
+close $congestion
+set overflow_report [open $report_dir/route_overflow.txt w]
+puts $overflow_report "adjusted_capacity_overflow_edges $reserve_overflow"
+close $overflow_report
 
 # Detailed routing
 detailed_route -output_drc $report_dir/route.drc.rpt -verbose 0

@@ -113,10 +113,12 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
-# Over macros the M5 straps start 2.16 um in, clear of the pins along the macro edge.
-set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 2.16}
-set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 2.16}
-set m7_strap {width 0.544 spacing 5.936 pitch 12.96 offset 3.24}
+# Over macros the M5 straps run every 2.16 um from 1.08 um in, so that the narrowest register file (6.08 um) has
+# three pairs across its M4 supply pins. M6 every 4.32 um and M7 every 3.24 um, rails alternating, give each macro
+# several risers of each rail to the mesh; at twice these pitches the east-edge register files dropped 7%.
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 2.16}
+set m7_strap {width 0.544 spacing 2.696 pitch 6.48 offset 3.24}
 set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 1.5}
 set m9_strap {width 2.0 spacing 3.0 pitch 10.0 offset 1.5}
 # The default via arrays between M6 and M7, and between M8 and M9, break the layout deck's cut spacing.

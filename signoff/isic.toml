@@ -75,52 +75,89 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # Power
-# The chip's bumps sit on a 50 um pitch over the block, each rail on its own M9 straps and the two rails 25 um
-# apart. Each bump is fed as three points along the strap under its 16 um pad. The M9 straps run every 10 um for
-# each rail (VSS from x = 3.66 um, VDD from 8.66 um); the bumps land on VSS at x = 13.66 um and VDD at 38.66 um,
-# each every 50 um, in rows at y = 31, 81 and 131 um on the outline of 319.896 by 162 um.
+# The chip's bump array has each rail on a 50 um pitch in both directions, the two rails 25 um apart along the rows,
+# in rows at y = 31, 81 and 131 um. VDD bumps are centred at x = 13.66 + 50 i um (i = 0 to 6) and VSS bumps at
+# x = 38.66 + 50 i um (i = 0 to 5), so the array is regular over the whole outline of 319.896 by 162 um. Each 16 um
+# bump sits midway between two M9 straps of its rail (10 um apart) and is fed as three points, 6 um apart, on each
+# strap under it; the east VDD bump covers only the strap at x = 308.66 um, the last of its rail.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 38.66, 25.0], ["M9", 38.66, 31.0], ["M9", 38.66, 37.0],
-  ["M9", 38.66, 75.0], ["M9", 38.66, 81.0], ["M9", 38.66, 87.0],
-  ["M9", 38.66, 125.0], ["M9", 38.66, 131.0], ["M9", 38.66, 137.0],
-  ["M9", 88.66, 25.0], ["M9", 88.66, 31.0], ["M9", 88.66, 37.0],
-  ["M9", 88.66, 75.0], ["M9", 88.66, 81.0], ["M9", 88.66, 87.0],
-  ["M9", 88.66, 125.0], ["M9", 88.66, 131.0], ["M9", 88.66, 137.0],
-  ["M9", 138.66, 25.0], ["M9", 138.66, 31.0], ["M9", 138.66, 37.0],
-  ["M9", 138.66, 75.0], ["M9", 138.66, 81.0], ["M9", 138.66, 87.0],
-  ["M9", 138.66, 125.0], ["M9", 138.66, 131.0], ["M9", 138.66, 137.0],
-  ["M9", 188.66, 25.0], ["M9", 188.66, 31.0], ["M9", 188.66, 37.0],
-  ["M9", 188.66, 75.0], ["M9", 188.66, 81.0], ["M9", 188.66, 87.0],
-  ["M9", 188.66, 125.0], ["M9", 188.66, 131.0], ["M9", 188.66, 137.0],
-  ["M9", 238.66, 25.0], ["M9", 238.66, 31.0], ["M9", 238.66, 37.0],
-  ["M9", 238.66, 75.0], ["M9", 238.66, 81.0], ["M9", 238.66, 87.0],
-  ["M9", 238.66, 125.0], ["M9", 238.66, 131.0], ["M9", 238.66, 137.0],
-  ["M9", 288.66, 25.0], ["M9", 288.66, 31.0], ["M9", 288.66, 37.0],
-  ["M9", 288.66, 75.0], ["M9", 288.66, 81.0], ["M9", 288.66, 87.0],
-  ["M9", 288.66, 125.0], ["M9", 288.66, 131.0], ["M9", 288.66, 137.0],
+  ["M9", 8.66, 25.0], ["M9", 8.66, 31.0], ["M9", 8.66, 37.0],
+  ["M9", 8.66, 75.0], ["M9", 8.66, 81.0], ["M9", 8.66, 87.0],
+  ["M9", 8.66, 125.0], ["M9", 8.66, 131.0], ["M9", 8.66, 137.0],
+  ["M9", 18.66, 25.0], ["M9", 18.66, 31.0], ["M9", 18.66, 37.0],
+  ["M9", 18.66, 75.0], ["M9", 18.66, 81.0], ["M9", 18.66, 87.0],
+  ["M9", 18.66, 125.0], ["M9", 18.66, 131.0], ["M9", 18.66, 137.0],
+  ["M9", 58.66, 25.0], ["M9", 58.66, 31.0], ["M9", 58.66, 37.0],
+  ["M9", 58.66, 75.0], ["M9", 58.66, 81.0], ["M9", 58.66, 87.0],
+  ["M9", 58.66, 125.0], ["M9", 58.66, 131.0], ["M9", 58.66, 137.0],
+  ["M9", 68.66, 25.0], ["M9", 68.66, 31.0], ["M9", 68.66, 37.0],
+  ["M9", 68.66, 75.0], ["M9", 68.66, 81.0], ["M9", 68.66, 87.0],
+  ["M9", 68.66, 125.0], ["M9", 68.66, 131.0], ["M9", 68.66, 137.0],
+  ["M9", 108.66, 25.0], ["M9", 108.66, 31.0], ["M9", 108.66, 37.0],
+  ["M9", 108.66, 75.0], ["M9", 108.66, 81.0], ["M9", 108.66, 87.0],
+  ["M9", 108.66, 125.0], ["M9", 108.66, 131.0], ["M9", 108.66, 137.0],
+  ["M9", 118.66, 25.0], ["M9", 118.66, 31.0], ["M9", 118.66, 37.0],
+  ["M9", 118.66, 75.0], ["M9", 118.66, 81.0], ["M9", 118.66, 87.0],
+  ["M9", 118.66, 125.0], ["M9", 118.66, 131.0], ["M9", 118.66, 137.0],
+  ["M9", 158.66, 25.0], ["M9", 158.66, 31.0], ["M9", 158.66, 37.0],
+  ["M9", 158.66, 75.0], ["M9", 158.66, 81.0], ["M9", 158.66, 87.0],
+  ["M9", 158.66, 125.0], ["M9", 158.66, 131.0], ["M9", 158.66, 137.0],
+  ["M9", 168.66, 25.0], ["M9", 168.66, 31.0], ["M9", 168.66, 37.0],
+  ["M9", 168.66, 75.0], ["M9", 168.66, 81.0], ["M9", 168.66, 87.0],
+  ["M9", 168.66, 125.0], ["M9", 168.66, 131.0], ["M9", 168.66, 137.0],
+  ["M9", 208.66, 25.0], ["M9", 208.66, 31.0], ["M9", 208.66, 37.0],
+  ["M9", 208.66, 75.0], ["M9", 208.66, 81.0], ["M9", 208.66, 87.0],
+  ["M9", 208.66, 125.0], ["M9", 208.66, 131.0], ["M9", 208.66, 137.0],
+  ["M9", 218.66, 25.0], ["M9", 218.66, 31.0], ["M9", 218.66, 37.0],
+  ["M9", 218.66, 75.0], ["M9", 218.66, 81.0], ["M9", 218.66, 87.0],
+  ["M9", 218.66, 125.0], ["M9", 218.66, 131.0], ["M9", 218.66, 137.0],
+  ["M9", 258.66, 25.0], ["M9", 258.66, 31.0], ["M9", 258.66, 37.0],
+  ["M9", 258.66, 75.0], ["M9", 258.66, 81.0], ["M9", 258.66, 87.0],
+  ["M9", 258.66, 125.0], ["M9", 258.66, 131.0], ["M9", 258.66, 137.0],
+  ["M9", 268.66, 25.0], ["M9", 268.66, 31.0], ["M9", 268.66, 37.0],
+  ["M9", 268.66, 75.0], ["M9", 268.66, 81.0], ["M9", 268.66, 87.0],
+  ["M9", 268.66, 125.0], ["M9", 268.66, 131.0], ["M9", 268.66, 137.0],
+  ["M9", 308.66, 25.0], ["M9", 308.66, 31.0], ["M9", 308.66, 37.0],
+  ["M9", 308.66, 75.0], ["M9", 308.66, 81.0], ["M9", 308.66, 87.0],
+  ["M9", 308.66, 125.0], ["M9", 308.66, 131.0], ["M9", 308.66, 137.0],
 ]
 sources.VSS = [
-  ["M9", 13.66, 25.0], ["M9", 13.66, 31.0], ["M9", 13.66, 37.0],
-  ["M9", 13.66, 75.0], ["M9", 13.66, 81.0], ["M9", 13.66, 87.0],
-  ["M9", 13.66, 125.0], ["M9", 13.66, 131.0], ["M9", 13.66, 137.0],
-  ["M9", 63.66, 25.0], ["M9", 63.66, 31.0], ["M9", 63.66, 37.0],
-  ["M9", 63.66, 75.0], ["M9", 63.66, 81.0], ["M9", 63.66, 87.0],
-  ["M9", 63.66, 125.0], ["M9", 63.66, 131.0], ["M9", 63.66, 137.0],
-  ["M9", 113.66, 25.0], ["M9", 113.66, 31.0], ["M9", 113.66, 37.0],
-  ["M9", 113.66, 75.0], ["M9", 113.66, 81.0], ["M9", 113.66, 87.0],
-  ["M9", 113.66, 125.0], ["M9", 113.66, 131.0], ["M9", 113.66, 137.0],
-  ["M9", 163.66, 25.0], ["M9", 163.66, 31.0], ["M9", 163.66, 37.0],
-  ["M9", 163.66, 75.0], ["M9", 163.66, 81.0], ["M9", 163.66, 87.0],
-  ["M9", 163.66, 125.0], ["M9", 163.66, 131.0], ["M9", 163.66, 137.0],
-  ["M9", 213.66, 25.0], ["M9", 213.66, 31.0], ["M9", 213.66, 37.0],
-  ["M9", 213.66, 75.0], ["M9", 213.66, 81.0], ["M9", 213.66, 87.0],
-  ["M9", 213.66, 125.0], ["M9", 213.66, 131.0], ["M9", 213.66, 137.0],
-  ["M9", 263.66, 25.0], ["M9", 263.66, 31.0], ["M9", 263.66, 37.0],
-  ["M9", 263.66, 75.0], ["M9", 263.66, 81.0], ["M9", 263.66, 87.0],
-  ["M9", 263.66, 125.0], ["M9", 263.66, 131.0], ["M9", 263.66, 137.0],
-  ["M9", 313.66, 25.0], ["M9", 313.66, 31.0], ["M9", 313.66, 37.0],
-  ["M9", 313.66, 75.0], ["M9", 313.66, 81.0], ["M9", 313.66, 87.0],
-  ["M9", 313.66, 125.0], ["M9", 313.66, 131.0], ["M9", 313.66, 137.0],
+  ["M9", 33.66, 25.0], ["M9", 33.66, 31.0], ["M9", 33.66, 37.0],
+  ["M9", 33.66, 75.0], ["M9", 33.66, 81.0], ["M9", 33.66, 87.0],
+  ["M9", 33.66, 125.0], ["M9", 33.66, 131.0], ["M9", 33.66, 137.0],
+  ["M9", 43.66, 25.0], ["M9", 43.66, 31.0], ["M9", 43.66, 37.0],
+  ["M9", 43.66, 75.0], ["M9", 43.66, 81.0], ["M9", 43.66, 87.0],
+  ["M9", 43.66, 125.0], ["M9", 43.66, 131.0], ["M9", 43.66, 137.0],
+  ["M9", 83.66, 25.0], ["M9", 83.66, 31.0], ["M9", 83.66, 37.0],
+  ["M9", 83.66, 75.0], ["M9", 83.66, 81.0], ["M9", 83.66, 87.0],
+  ["M9", 83.66, 125.0], ["M9", 83.66, 131.0], ["M9", 83.66, 137.0],
+  ["M9", 93.66, 25.0], ["M9", 93.66, 31.0], ["M9", 93.66, 37.0],
+  ["M9", 93.66, 75.0], ["M9", 93.66, 81.0], ["M9", 93.66, 87.0],
+  ["M9", 93.66, 125.0], ["M9", 93.66, 131.0], ["M9", 93.66, 137.0],
+  ["M9", 133.66, 25.0], ["M9", 133.66, 31.0], ["M9", 133.66, 37.0],
+  ["M9", 133.66, 75.0], ["M9", 133.66, 81.0], ["M9", 133.66, 87.0],
+  ["M9", 133.66, 125.0], ["M9", 133.66, 131.0], ["M9", 133.66, 137.0],
+  ["M9", 143.66, 25.0], ["M9", 143.66, 31.0], ["M9", 143.66, 37.0],
+  ["M9", 143.66, 75.0], ["M9", 143.66, 81.0], ["M9", 143.66, 87.0],
+  ["M9", 143.66, 125.0], ["M9", 143.66, 131.0], ["M9", 143.66, 137.0],
+  ["M9", 183.66, 25.0], ["M9", 183.66, 31.0], ["M9", 183.66, 37.0],
+  ["M9", 183.66, 75.0], ["M9", 183.66, 81.0], ["M9", 183.66, 87.0],
+  ["M9", 183.66, 125.0], ["M9", 183.66, 131.0], ["M9", 183.66, 137.0],
+  ["M9", 193.66, 25.0], ["M9", 193.66, 31.0], ["M9", 193.66, 37.0],
+  ["M9", 193.66, 75.0], ["M9", 193.66, 81.0], ["M9", 193.66, 87.0],
+  ["M9", 193.66, 125.0], ["M9", 193.66, 131.0], ["M9", 193.66, 137.0],
+  ["M9", 233.66, 25.0], ["M9", 233.66, 31.0], ["M9", 233.66, 37.0],
+  ["M9", 233.66, 75.0], ["M9", 233.66, 81.0], ["M9", 233.66, 87.0],
+  ["M9", 233.66, 125.0], ["M9", 233.66, 131.0], ["M9", 233.66, 137.0],
+  ["M9", 243.66, 25.0], ["M9", 243.66, 31.0], ["M9", 243.66, 37.0],
+  ["M9", 243.66, 75.0], ["M9", 243.66, 81.0], ["M9", 243.66, 87.0],
+  ["M9", 243.66, 125.0], ["M9", 243.66, 131.0], ["M9", 243.66, 137.0],
+  ["M9", 283.66, 25.0], ["M9", 283.66, 31.0], ["M9", 283.66, 37.0],
+  ["M9", 283.66, 75.0], ["M9", 283.66, 81.0], ["M9", 283.66, 87.0],
+  ["M9", 283.66, 125.0], ["M9", 283.66, 131.0], ["M9", 283.66, 137.0],
+  ["M9", 293.66, 25.0], ["M9", 293.66, 31.0], ["M9", 293.66, 37.0],
+  ["M9", 293.66, 75.0], ["M9", 293.66, 81.0], ["M9", 293.66, 87.0],
+  ["M9", 293.66, 125.0], ["M9", 293.66, 131.0], ["M9", 293.66, 137.0],
 ]
