@@ -120,12 +120,16 @@ early: $(BUILD)/place.def
 
 FINISH_INPUTS = $(BUILD)/route.key $(LAYOUT_COMMON) flow/finish.tcl
 GDS_INPUTS = $(BUILD)/final.key scripts/gds_merge.py
-VIEWS_INPUTS = $(BUILD)/final.key $(LAYOUT_COMMON) flow/views.tcl constraints/isic_shift.sdc
+# A kit copy given for the views (ISIC_KIT_LIB_DIR, ISIC_KIT_RC_RULES, ISIC_KIT_LAYER_RC) joins their key. A build
+# without final.key, such as the ECO's, is keyed by its database.
+VIEWS_INPUTS = $(or $(wildcard $(BUILD)/final.key),$(BUILD)/final.odb) $(LAYOUT_COMMON) flow/views.tcl constraints/isic_shift.sdc \
+  $(ISIC_KIT_RC_RULES) $(ISIC_KIT_LAYER_RC) $(if $(ISIC_KIT_LIB_DIR),$(sort $(wildcard $(ISIC_KIT_LIB_DIR)/*.lib*)))
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
-.PHONY: final gds views signoff
+.PHONY: final gds views views-eco pin-order signoff
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views.done
@@ -157,20 +161,55 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 	$(stream_gds)
 
 $(BUILD)/views.key: $(BUILD)/final.odb FORCE
-	$(call layout_key,$(VIEWS_INPUTS),$(value run_layout))
+	$(call layout_key,$(VIEWS_INPUTS),$(value run_layout) $(ISIC_KIT_LIB_DIR) $(ISIC_KIT_RC_RULES) $(ISIC_KIT_LAYER_RC))
 
 # One session for each corner, since a session with several corners loaded mixes their delays
-VIEW_NAMES = abstract $(VIEW_CORNERS)
+VIEW_NAMES = abstract $(VIEW_CORNERS) $(addprefix sdc_,$(VIEW_MODES))
 
 $(BUILD)/views/%.done: export ISIC_VIEW = $*
 $(BUILD)/views/%.done: $(BUILD)/views.key
 	$(call run_layout,flow/views.tcl,views_$*)
 	cp $< $@
 
-$(BUILD)/views.done: $(foreach view,$(VIEW_NAMES),$(BUILD)/views/$(view).done)
+# The constraints of each mode are resolved against the parasitics of both sign-off corners, and must then
+# read in a session without the port-budget helper.
+define check_sdc
+	CHECK_SDC=$(1) CHECK_NETLIST=$(BUILD)/final.v ISIC_BUILD_DIR=$(abspath $(BUILD)) ISIC_THREADS=$(THREADS) \
+	  openroad -exit -no_splash scripts/check_sdc_standalone.tcl > $(BUILD)/logs/check_$(notdir $(1)).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_sdc_standalone)' $(BUILD)/logs/check_$(notdir $(1)).log; \
+	  unmatched=$$(sed -n '/^check_sdc_standalone: reading/,/^check_sdc_standalone: constraints read/p' \
+	    $(BUILD)/logs/check_$(notdir $(1)).log | grep -c -i 'not found'); \
+	  echo "not found while reading $(notdir $(1)): $$unmatched"; \
+	  test $$status -eq 0 && test $$unmatched -eq 0
+endef
+
+$(BUILD)/views/sdc_%.done: export ISIC_VIEW = sdc_$*
+$(BUILD)/views/sdc_%.done: $(BUILD)/views.key $(BUILD)/views/slow.done $(BUILD)/views/fast.done scripts/check_sdc_standalone.tcl
+	$(call run_layout,flow/views.tcl,views_sdc_$*)
+	$(call check_sdc,$(BUILD)/views/isic_$*.sdc)
+	cp $< $@
+
+$(BUILD)/views.done: $(foreach view,$(VIEW_NAMES),$(BUILD)/views/$(view).done) scripts/pin_order.py
 	cp $(BUILD)/final.v $(BUILD)/views/isic.v
-	cp constraints/isic_func.sdc constraints/isic_shift.sdc constraints/isic_common.sdc $(BUILD)/views/
+	python3 scripts/pin_order.py $(BUILD)/final.def -o $(BUILD)/views/isic_pin_order.csv
 	cp $(BUILD)/views.key $@
+
+# Views of the ECO build, with the Liberty, extraction rules and layer RC of the updated kit copy. Its database
+# comes from the ECO, so it is taken as it stands and not remade here.
+VIEWS_ECO_BUILD ?= build/isic_eco
+VIEWS_ECO_KIT ?= build/kit_eco
+VIEWS_ECO_LIB_DIR ?= $(VIEWS_ECO_KIT)/lib
+VIEWS_ECO_RC_RULES ?= $(VIEWS_ECO_KIT)/rcx_patterns.rules
+VIEWS_ECO_LAYER_RC ?= $(VIEWS_ECO_KIT)/setRC.tcl
+
+views-eco:
+	$(MAKE) BUILD=$(VIEWS_ECO_BUILD) -o $(VIEWS_ECO_BUILD)/final.odb \
+	  ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
+	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
+
+# Pin order for the top, from the final DEF of BUILD, with its tables in the integration notes
+pin-order:
+	python3 scripts/pin_order.py $(BUILD)/final.def -o doc/isic_pin_order.csv --rst doc/integration.rst
 
 # Every stage from the sources to GDS and the views, then sign-off and the project's own checks
 signoff:
