@@ -245,3 +245,68 @@ four-state:
 
 ci:
 	bash scripts/ci.sh
+
+#### ECO
+# The late kit update, applied by script to a copy of the installed kit, and an ECO on the frozen build's final
+# database that replaces the banned cells and repairs timing at the new wire capacitance. ECO_START is the
+# database it starts from.
+
+ECO_BUILD ?= build/isic_eco
+KIT_ECO ?= build/kit_eco
+# The frozen build's folder is taken now, since the ECO's own rules point BUILD at the ECO build.
+FROZEN_BUILD := $(BUILD)
+ECO_START ?= $(FROZEN_BUILD)/final.odb
+KIT_INPUTS = scripts/kit_update.py $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*)
+ECO_INPUTS = $(ECO_START) $(KIT_ECO)/kit_update.txt $(LAYOUT_COMMON) flow/eco.tcl
+ECO_GDS_INPUTS = $(ECO_BUILD)/eco.key scripts/gds_merge.py
+ECO_RESULTS = $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
+
+.PHONY: kit-eco eco eco-gds check-banned
+
+# A make call whose BUILD is the ECO build (the views of that build) takes its database as it stands, and would
+# otherwise see two recipes for each result.
+ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
+kit-eco: $(KIT_ECO)/kit_update.txt
+eco: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/final.gds
+
+# The kit folder is replaced whole by each update, so its key stands beside it.
+$(KIT_ECO).key: FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value update_kit))
+	@{ python3 --version; sha256sum $(KIT_INPUTS) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define update_kit
+	python3 scripts/kit_update.py $(KIT_ECO) > $(KIT_ECO).log 2>&1 || { tail -n 5 $(KIT_ECO).log; exit 1; }
+	tail -n 1 $(KIT_ECO).log
+endef
+
+$(KIT_ECO)/kit_update.txt: $(KIT_ECO).key
+	$(update_kit)
+
+$(ECO_BUILD)/eco.key: $(ECO_START) $(KIT_ECO)/kit_update.txt FORCE
+	$(call layout_key,$(ECO_INPUTS),$(value run_layout))
+
+# The frozen stages' recipes name $(BUILD), which these rules point at the ECO build for themselves alone.
+$(ECO_RESULTS): private BUILD = $(ECO_BUILD)
+$(ECO_RESULTS): export ISIC_START_DB = $(abspath $(ECO_START))
+$(ECO_RESULTS): export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
+$(ECO_RESULTS) &: $(ECO_BUILD)/eco.key
+	$(call run_layout,flow/eco.tcl,eco)
+	cat $(ECO_BUILD)/reports/eco_update.txt
+
+$(ECO_BUILD)/gds.key: $(ECO_BUILD)/final.def FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value stream_gds))
+	@{ klayout -v; sha256sum $(ECO_GDS_INPUTS) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/final.gds: private BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key
+	$(stream_gds)
+
+# No instance of a banned cell may remain in the ECO build's netlist and layout.
+BANNED_DESIGNS ?= $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def
+check-banned: $(BANNED_DESIGNS)
+	python3 scripts/check_banned.py $(BANNED_DESIGNS)
+endif
