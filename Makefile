@@ -224,6 +224,24 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
+#### Timing paths
+# Worst paths and clock tree of the final layout, one session for each corner on the parasitics in SPEF_DIR
+
+SPEF_DIR ?= build/signoff/isic/parasitics
+TIMING_CORNERS ?= SS FF
+
+.PHONY: timing-paths
+timing-paths: $(foreach corner,$(TIMING_CORNERS),$(BUILD)/reports/timing_paths_$(corner).txt)
+
+# The layout is no prerequisite, so that a finished build can be timed without make rebuilding it first.
+$(BUILD)/reports/timing_paths_%.txt: FORCE
+	@mkdir -p $(@D) $(BUILD)/logs
+	TIMING_DEF=$(BUILD)/final.def TIMING_SPEF=$(SPEF_DIR)/$*.spef TIMING_CORNER=$* TIMING_REPORT=$@ \
+	  ISIC_BUILD_DIR=$(abspath $(BUILD)) ISIC_THREADS=$(THREADS) \
+	  openroad -exit -no_splash scripts/timing_paths.tcl > $(BUILD)/logs/timing_paths_$*.log 2>&1 \
+	  || { grep -E '^(Error|timing_paths)' $(BUILD)/logs/timing_paths_$*.log; exit 1; }
+	grep -E '^timing_paths' $(BUILD)/logs/timing_paths_$*.log
+
 #### Continuous integration
 # The flow through placement must not leave a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or an unconnected supply.
