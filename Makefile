@@ -211,16 +211,23 @@ views-eco:
 pin-order:
 	python3 scripts/pin_order.py $(BUILD)/final.def -o doc/isic_pin_order.csv --rst doc/integration.rst
 
-# Every stage from the sources to GDS and the views, then sign-off and the project's own checks
+# Both builds from the sources to GDS and their views, then sign-off of both levels with the figures recorded, and
+# the project's own checks
 signoff:
 	$(MAKE) gds views
+	$(MAKE) eco-gds views-eco
 	@status=0; \
-	signoff run signoff/isic.toml || status=1; \
+	signoff run signoff/isic.toml --record || status=1; \
+	signoff run signoff/isic_eco.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	$(MAKE) slvt-share || status=1; \
 	$(MAKE) acc-loop || status=1; \
 	$(MAKE) equivalence || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-banned || status=1; \
+	$(MAKE) timing-paths || status=1; \
+	$(MAKE) timing-paths BUILD=$(ECO_BUILD) SPEF_DIR=build/signoff/isic_eco/parasitics || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
