@@ -261,6 +261,22 @@ For example, while symbol 6 is being paired the final stream should carry index 
 is dropped (FLAGS[1]). A final packet with index 6 shows that the final decisions of symbol 5 were lost, so symbol 6 is
 left uncorrected (FLAGS[9]) and the packet is kept for symbol 7.
 
+A decision packet can also stop part-way, with tvalid low after some beats. DEADLINE bounds only the wait for a packet
+that has not started. Once the first beat of a packet has been taken for an IFFT, the block waits for the rest however
+long tvalid stays low, and DEADLINE no longer applies to that packet. The engine moves only when a sample enters it, so
+the outputs of the frame before the stopped one wait as well. If that frame was an FFT, only the first k + 1 of its
+tones are sent, where k is the number of beats taken from the stopped packet. If it was an IFFT, the convolution and
+FFT of its symbol wait too. No tone of the stopped packet's symbol is sent and no other frame starts. Pairing goes on
+as usual, so a later symbol whose packet is queued behind the stopped one is left uncorrected once all its samples are
+in and DEADLINE has passed (FLAGS[9]), and its other packet is drained. Samples are taken until both slots are in use.
+The wait ends when the rest of the packet arrives or at a core reset, after which the source restarts at a packet
+boundary (see "Resets").
+
+For example, with DEADLINE at 0x800, the final packet of symbol 1 stops after 1000 beats and symbol 2 follows. The FFT
+of symbol 0 ran just before, so 1001 of its tones are sent and then no more. After 2048 cycles with all of symbol 2
+received and its final packet not offered, FLAGS[9] is set and the first-pass packet of symbol 2 is drained.
+TONE_SYMBOLS stays at 0 until the core is reset.
+
 Tap sets
 ~~~~~~~~
 
@@ -417,13 +433,21 @@ Where requests meet
 Resets
 ------
 
+Power-up
+~~~~~~~~
+
+The state of the block is unknown at power-up, so its outputs are undefined until each reset has taken effect. A
+``tvalid``, ``tready`` or ``reg_ack`` can be high in the first four cycles of its domain's clock after the reset is
+first asserted, and a beat transferred then has no meaning. Both resets must therefore be applied after power-up,
+for at least their minimum length, before any traffic.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 From the first cycle of the synchronized ``rst_n``, every ``s_*_tready`` and ``m_tone_tvalid`` is low and no beat is
 transferred. A tone packet in progress ends without its tlast, so the sink discards a packet of fewer than 4096 tones.
 Beats already accepted are discarded. Pending symbols, both sample slots, both tail regions, and the active and shadow
-tap sets are cleared, and the registers return to its reset value. The twiddle table is memory and is kept.
+tap sets are cleared, and the registers return to their reset values. The twiddle table is memory and is kept.
 
 After the reset ends, the first sample packet has no predecessor and no tap set is active. The first beat accepted on
 each stream is taken as the first beat of a packet. A source that was stopped in mid-packet must restart at a packet
@@ -464,3 +488,21 @@ The first cycle after a reset
 In the first cycle in which ``ifc_enable`` is high again, the ports work as in normal operation, and a transfer
 offered in that cycle is taken on the usual terms. On the register port, the request may be acknowledged late as
 described above.
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` are low in functional use. The scan chains are stitched in the layout, so the RTL ties
+``scan_out`` low and does not read ``scan_in``.
+
+``test_mode`` opens every clock gate. The gates only save power, so with ``test_mode`` high and ``scan_en`` low the
+block behaves exactly as with both low, and every result at the ports is the same. ``scan_en`` holds the enables of all
+macros low, so while it is high no macro is read or written, and the tones of every symbol in flight are undefined.
+After a scan test the core is reset and the twiddle table is loaded again.
+
+Known limitations
+-----------------
+
+* A decision packet that stops after its first beat holds the block until the packet completes or the core is reset,
+  because DEADLINE does not apply to a packet that has started (see "Symbol pairing"). The modem must finish every
+  packet that it starts, or reset the core when it cannot.

@@ -677,3 +677,92 @@ O2A1O1Ixp33) and of XOR2 and XNOR2 (xp5), and raises the wire capacitance in the
 RC. The ECO runs on the frozen build's routed database. It keeps the outline, pins, macro placement and power grid,
 replaces all banned instances, and repairs timing at the new capacitance. Its sign-off configuration (``isic_eco``)
 uses the same limits with a ``[frozen]`` table.
+
+Verification
+------------
+
+The reference model writes every test input and expected output into ``tests/cases`` (``model/gen_cases.py``), and
+the top-level testbench (``tb/isic_tb.sv``) checks every tone of every symbol exactly, with its index and tlast, and
+FLAGS and TONE_SYMBOLS at the end of each pass. The model works on whole packets and has no notion of time, so the
+testbench alone checks timing, back-pressure, resets and a packet that stops part-way. Sign-off allows twelve runs,
+listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Run
+     - Cases
+     - What it covers
+   * - workload
+     - sustained
+     - Every input offered ahead of need, six symbols with a long prefix and 128 taps. Prints ``FIGURE macs`` and
+       ``FIGURE symbol_cycles`` and gives the activity for power.
+   * - loop, 3 symbols
+     - sustained
+     - Each symbol's inputs held until the previous symbol's tones are out, and its final packet for 500 cycles more,
+       so that nothing contends. Prints ``FIGURE loop_cycles``.
+   * - live
+     - live
+     - One symbol every 28,500 cycles with the modem's first-pass and final delays. The sample stream is never
+       back-pressured.
+   * - order
+     - order
+     - First-pass before final, then a core reset and final before first-pass.
+   * - errors
+     - errors
+     - Mismatched indices, early and late tlast on three streams, a lost final packet, the no-predecessor bit, and tap
+       sets of 100, 130 and 80 beats.
+   * - deadline
+     - deadline, stall, stall_resume
+     - A final packet not offered within DEADLINE, then dropped as late. Then a final packet that stops after 1000
+       beats for ten DEADLINE periods, with the outcome stated in the interface specification, section "Symbol
+       pairing", and after a core reset three later symbols of the same channel.
+   * - reset_core, 3 symbols
+     - sustained
+     - A one-cycle core reset, and core resets in each of 48 cycles of register accesses, during a twiddle load and
+       during a transfer on each stream, the last with a register access in the first cycle after the reset.
+   * - reset_reg
+     - first
+     - A register-port reset in each of 16 cycles of an access, and one-cycle pulses, in mid-traffic.
+   * - reset_both, seed 7
+     - first
+     - Both resets together, twice, after random register writes.
+   * - backpressure, seed 3
+     - long_only
+     - Gaps on all four input streams and tone tready high 60% of the time, on long-prefix symbols with short tap sets.
+       Then, after a core reset, tones held from the last 26 of a symbol until past the next FFT, whose last sample
+       must wait for room in the tone FIFO.
+   * - gate_freeze
+     - first
+     - A core reset with the engine frozen behind its closed clock gate, and one with the tone output held. Then the
+       same two freezes without reset and with ``test_mode`` high.
+   * - regs
+     - first
+     - The register map, reserved bits, byte addresses, the twiddle load, RW1C of FLAGS, CONTROL[0] = 0 and a missing
+       tap set.
+
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw survive every run, and we find no sequence at the ports that tells them apart from
+the design.
+
+* ``bank_read_done`` in the delay line of stage 2 without its reset. The flag is recomputed in every cycle from the tick
+  and its parity, so it differs only in the first cycle of a reset, where it can load the held word once more with
+  data read at the reset edge. That word is popped at ticks 2 and 3 after the reset (counting from 0), which at stage
+  2 carry positions 514 and 515 of the frame before frame 0 (frame 0 leaves the stage from tick 3584 on). The held
+  word from before the reset is just as arbitrary, so no frame sees the difference.
+* The tone FIFO's entry write with ``push`` stuck at 1, so that the entry at the write pointer is written in every
+  cycle. That entry is free unless the FIFO holds all 48 entries. The feed takes a beat whose tone enters the FIFO only
+  while the count is at most 16, and the tone enters 26 cycles after its beat, so at most 26 tones are on their way
+  when the count passes 16, and the count never exceeds 42.
+* ``rd_en_gated`` stuck at 1 in the register file of stage 4, which reads the macro in every cycle. The read data
+  register loads only in the cycle after a tick, from that tick's read, so with ``scan_en`` low the extra reads are never
+  used. With ``scan_en`` high the design's own read data is undefined, and so are the tones (interface specification,
+  section "Test ports").
+* The engine clock gate's test pin stuck at 0. Every flop behind the gate either loads only in cycles that keep the
+  gate open (a valid bit in the engine, an output valid, or a twiddle write) or is a pipeline register whose content no
+  valid bit carries on, so an open gate changes no result. The interface specification states this for ``test_mode``,
+  and the gate_freeze run checks it. The pin shows only in scan shift, where the chains pass through the flops behind
+  the gate, and the scan shift simulation of the stitched netlist runs with ``test_mode`` high.

@@ -233,6 +233,45 @@ uncorrected, so it becomes active when that symbol's FFT starts and serves indic
     return result
 
 
+def stall_traffic(seed):
+    rng = np.random.default_rng(seed)
+    return Traffic(rng, channel.diffuse_channel(rng), [3, 4, 5, 6, 7, 8])
+
+
+def stall_case(seed):
+    traffic = stall_traffic(seed)
+    samples = [traffic.sample(position) for position in range(3)]
+    first = [traffic.decision(position) for position in range(3)]
+    notes = """\
+Decision packet that stops mid-way, before a core reset. Sample indices 3, 4, 5, the first one after
+reset, 128 taps (tuser 3). DEADLINE is written with 0x800. Offer every sample, first-pass and tap
+packet ahead of need. On the final stream offer the first 1000 beats of the only packet (index 3,
+for the symbol of index 4) and then hold tvalid low for far longer than DEADLINE. The block waits
+on the stopped packet. The FFT of index 3 ran just before it, so only 1001 tones of index 3 leave,
+and none of index 4 or 5. The symbol of index 5 waits on the final stream, which cannot offer its
+packet, so it is left uncorrected after DEADLINE (FLAGS[9]), as the model's deadline skip gives.
+The tones listed for index 4 and 5 are those the block would send if the packet went on. Then
+reset the core and continue with the case stall_resume.
+"""
+    return write_case("stall", samples, first, [traffic.decision(0)], [traffic.tap_set(3)], notes, deadline=0x800,
+                      skipped={2: "final"})
+
+
+def stall_resume_case(seed):
+    traffic = stall_traffic(seed)
+    samples = [traffic.sample(position) for position in range(3, 6)]
+    first = [traffic.decision(position) for position in range(3, 6)]
+    final = [traffic.decision(3), traffic.decision(4)]
+    notes = """\
+Traffic after the core reset that ends the stopped packet of the case stall, from a packet boundary
+on every stream. Sample indices 6, 7, 8 of the same channel, the first one after reset, so it has no
+predecessor although the channel carried index 5 before it. A new tap set of 128 taps (tuser 6),
+because the reset cleared the sets. DEADLINE is written with 0x800 again. Offer every input ahead of
+need.
+"""
+    return write_case("stall_resume", samples, first, final, [traffic.tap_set(6)], notes, deadline=0x800)
+
+
 def first_case(seed):
     rng = np.random.default_rng(seed)
     traffic = Traffic(rng, channel.diffuse_channel(rng), [4])
@@ -302,6 +341,8 @@ last tone. The sample stream must never be back-pressured.
 """),
         "errors": lambda: errors_case(4),
         "deadline": lambda: deadline_case(5),
+        "stall": lambda: stall_case(9),
+        "stall_resume": lambda: stall_resume_case(9),
         "first": lambda: first_case(6),
         "order": lambda: order_case(7),
         "long_only": lambda: long_only_case(8),

@@ -302,7 +302,10 @@ def fit_taps(beats):
 
 def process(samples, first, final, taps, control=1, skipped=None):
     """Run packet lists through the block; skipped maps symbol position to 'first' or 'final'
-    (the stream whose packet is never offered, so the deadline leaves the symbol uncorrected)."""
+    (the stream whose packet is never offered, so the deadline leaves the symbol uncorrected).
+
+    The model has no notion of time. A packet is taken whole or skipped, so a packet that stops part-way, which
+    holds the block until it completes or a core reset, has no counterpart here."""
     if skipped is None:
         skipped = {}
     elif not isinstance(skipped, dict):

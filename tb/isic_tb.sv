@@ -371,7 +371,8 @@ module isic_tb;
     held_valid = rst_n === 1'b1 && m_tone_tvalid === 1'b1 && m_tone_tready !== 1'b1;
     held_beat = {m_tone_tlast, m_tone_tuser, m_tone_tdata};
 
-    if (m_tone_tvalid === 1'b1 && m_tone_tready === 1'b1) begin
+    // The state is unknown until the power-up reset has closed the ports, so beats count from its release.
+    if (restart_epoch > 0 && m_tone_tvalid === 1'b1 && m_tone_tready === 1'b1) begin
       if (tone_symbol >= symbols) begin
         fail($sformatf("tone beyond the %0d expected symbols", symbols));
       end else begin
@@ -1031,6 +1032,63 @@ module isic_tb;
     end
   endtask
 
+  // The final packet of the second symbol stops after STALL_BEATS beats, and the block waits on it for
+  // ten DEADLINE periods. The FFT of the first symbol ran just before, so its tones stop after
+  // STALL_BEATS + 1. After a core reset the later symbols of the channel follow from a packet boundary.
+  localparam int STALL_BEATS = 1000;
+  localparam int STALL_DEADLINES = 10;
+
+  task automatic load_named_case(input string name);
+    hold_all();
+    core_reset();
+    case_name = name;
+    load_case();
+    symbols = packet_count[SAMPLES];
+    program_case_registers();
+  endtask
+
+  task automatic run_stall();
+    int waited;
+    int position;
+    load_named_case("stall");
+    release_all();
+    stop_word[FINAL] = packet_offset[FINAL][0] + STALL_BEATS;
+    waited = 0;
+    while (source_word[FINAL] < stop_word[FINAL] && waited < 60000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (source_word[FINAL] < stop_word[FINAL]) begin
+      fail($sformatf("final stream took %0d of the %0d beats before the stop", source_word[FINAL], STALL_BEATS));
+    end
+    $display("final packet stopped after %0d beats at cycle %0d", STALL_BEATS, cycle);
+
+    wait_cycles(STALL_DEADLINES * params[7] / 2);
+    position = tone_position;
+    wait_cycles(STALL_DEADLINES * params[7] / 2);
+    $display("after %0d cycles: %0d tone symbols and %0d tones", STALL_DEADLINES * params[7], tone_symbol,
+             tone_position);
+    if (tone_symbol != 0 || tone_position != STALL_BEATS + 1 || position != tone_position) begin
+      fail($sformatf("tones during the stop: %0d symbols and %0d tones, expected 0 and %0d", tone_symbol,
+                     tone_position, STALL_BEATS + 1));
+    end
+    if (source_word[FINAL] != STALL_BEATS || s_dec_final_tready !== 1'b1) begin
+      fail("the block does not wait on the rest of the stopped final packet");
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (stream != FINAL && source_done[stream] != released[stream]) begin
+        fail($sformatf("stream %0d: %0d of %0d packets accepted during the stop", stream, source_done[stream],
+                       released[stream]));
+      end
+    end
+    reg_expect(ADDR_TONE_SYMBOLS, '1, 0, "TONE_SYMBOLS during the stop");
+    reg_expect(ADDR_FLAGS, '1, params[5], "FLAGS during the stop");
+
+    load_named_case("stall_resume");
+    release_all();
+    check_pass(symbols * 40000);
+  endtask
+
   // core reset during a transfer
   bit access_busy;
 
@@ -1230,12 +1288,31 @@ module isic_tb;
     check_pass(symbols * 40000);
   endtask
 
+  localparam int HOLD_FROM_END = 26;
+  localparam int HOLD_CYCLES = 24000;
+
   task automatic run_backpressure();
     for (int stream = 0; stream < STREAMS; stream++) begin
       gap_percent[stream] = 20;
     end
     tone_ready_percent = 60;
     run_free(symbols * 80000);
+
+    // Tones held from the last beats of a tone frame until past the next FFT, so that the FFT's last
+    // sample finds the FIFO full and must wait for room.
+    check_flags_clear();
+    hold_all();
+    core_reset();
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      gap_percent[stream] = 0;
+    end
+    tone_ready_percent = 100;
+    release_all();
+    while (tone_symbol < 1 || (tone_symbol == 1 && tone_position < N - HOLD_FROM_END)) @(negedge clk);
+    tone_hold = 1;
+    wait_cycles(HOLD_CYCLES);
+    tone_hold = 0;
+    check_pass(symbols * 40000);
   endtask
 
   // core reset behind closed clock gates
@@ -1257,6 +1334,25 @@ module isic_tb;
     tone_hold = 0;
     release_all();
     check_pass(symbols * 40000);
+
+    // The same freezes with test_mode high, where the open gate clocks the engine throughout and every
+    // tone must still match.
+    hold_all();
+    core_reset();
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    release_all();
+    stop_word[FIRST] = packet_length[FIRST][0] / 2;
+    while (source_word[FIRST] < stop_word[FIRST]) @(negedge clk);
+    wait_cycles(3000);
+    stop_word[FIRST] = MAX_BEATS;
+    while (tone_position < 100) @(negedge clk);
+    tone_hold = 1;
+    wait_cycles(3000);
+    tone_hold = 0;
+    check_pass(symbols * 40000);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
   endtask
 
   // Register map. The twiddle table is loaded upper half first, with an abandoned half-write that the
@@ -1462,7 +1558,8 @@ module isic_tb;
     end
     watchdog_cycles = 100000 + symbols * (test == "live" ? 40000 : 30000)
                       + (test inside {"reset_core", "gate_freeze", "order", "reset_both", "backpressure"}
-                         ? symbols * 40000 + 80000 : 0);
+                         ? symbols * 40000 + 80000 : 0)
+                      + (test == "deadline" ? 200000 : 0);
     if (errors != 0) begin
       $display("BENCH FAIL");
       $finish;
@@ -1504,7 +1601,11 @@ module isic_tb;
           run_order(1);
         end
         "errors": run_free(symbols * 40000);
-        "deadline": run_deadline();
+        "deadline": begin
+          run_deadline();
+          check_flags_clear();
+          run_stall();
+        end
         "reset_core": run_reset_core();
         "reset_reg": run_reset_reg();
         "reset_both": run_reset_both();
