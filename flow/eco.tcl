@@ -183,15 +183,18 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalization
-# Only the new and changed cells may move, so the others are locked around the legalizer.
+# Only the new and resized cells may move, so the others are locked around the legalizer. The repair can move a
+# cell that it leaves at its size (off a sagging rail, for one), so such a cell goes back to its start place first.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master_name x y orient
+  if {$master_name ne [[$inst getMaster] getName]} continue
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
 foreach inst $locked {

@@ -14,12 +14,14 @@ def = "$eco/final.def"
 gds = "$eco/final.gds"
 
 # Outline, pins and pin order stay as frozen, and so do the M8 and M9 supply mesh and its vias. The placement keep
-# holds every start cell in place, the macros among them. The ECO only adds cells and resizes others where they
-# stand, which that keep allows, so it needs no exception.
+# holds every start cell in place, the macros among them. The ECO adds cells and resizes others where they stand;
+# a resized cell that no longer fits there moves and is listed.
 [frozen]
 start = "$frozen/final.def"
 keep = ["outline", "pins", "pin_order", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["input7708"]
+reason = "the repair at the new capacitance sizes the buffer of reg_wdata[0] up from BUFx2 to BUFx4, and the legalizer moves it one site west, since its neighbours are locked"
 
 # The ECO's own target, no instance of a banned cell in the final netlist and DEF, is no figure of sign-off's. The
 # project's check judges it (make check-banned), and a miss stands in signoff/pending under the key check-banned.
