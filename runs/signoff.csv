@@ -1,0 +1,37 @@
+name,figure,value
+isic,bench_loop_cycles,16310
+isic,bench_macs,2
+isic,bench_symbol_cycles,16287
+isic,cell_area_um2,9627.77
+isic,core_area_um2,49760
+isic,decision_loop_margin,686
+isic,die_area_um2,51823.2
+isic,excepted_endpoints,292
+isic,exceptions,8
+isic,hold_slack_ns,0.010327
+isic,max_delays_ns,1.25
+isic,period_ns,1.25
+isic,power_mw,81.0699
+isic,setup_slack_ns,0.0293
+isic,symbol_cycle_margin,97
+isic,synth_cells,54605
+isic,timed_endpoints,48897
+isic,wire_length_um,619251
+isic_eco,bench_loop_cycles,16310
+isic_eco,bench_macs,2
+isic_eco,bench_symbol_cycles,16287
+isic_eco,cell_area_um2,9663.03
+isic_eco,core_area_um2,49760
+isic_eco,decision_loop_margin,686
+isic_eco,die_area_um2,51823.2
+isic_eco,excepted_endpoints,292
+isic_eco,exceptions,8
+isic_eco,hold_slack_ns,0.012382
+isic_eco,max_delays_ns,1.25
+isic_eco,period_ns,1.25
+isic_eco,power_mw,81.2506
+isic_eco,setup_slack_ns,0.024036
+isic_eco,symbol_cycle_margin,97
+isic_eco,synth_cells,54605
+isic_eco,timed_endpoints,48897
+isic_eco,wire_length_um,619473
