@@ -138,3 +138,10 @@ and S1 to S6 from the second review. The testbench runs and scripts named in the
      - Serious
      - ``s_smp_tuser[4]`` marks a symbol without a received predecessor, which runs with x(n-1) = 0.
      - errors, reset_core
+   * - S7
+     - A decision packet that starts and then stops holds the engine and every symbol behind it, because DEADLINE
+       bounds only the wait for a packet that has not started.
+     - Minor
+     - None in the design: the demapper sends a started packet to its end. The interface specification states the
+       outcome and lists it as a known limitation, and a core reset ends the wait.
+     - deadline (stall phase)

@@ -584,6 +584,57 @@ This outline was frozen at RTL freeze and is a fixed setting of the floorplan st
 macro. The floorplan check reports the starting utilization that the present netlist reaches in the frozen core,
 against the 53%. The floorplan script takes all other positions from the outline and the macros' LEF sizes by query.
 
+The requirements estimate about 50,000 placed cells. The final layout of the release run (r07) places 63,806 cells,
+not counting taps, macros, fillers and decaps. Of these 53,987 come from synthesis and 9,819 were added by the
+layout flow. Cells of synthesis are given to the unit that their outputs feed (``scripts/cells_by_unit.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Unit or kind
+     - Placed cells
+     - Share (%)
+   * - Transform engine (``u_engine``)
+     - 23,257
+     - 36.5
+   * - Convolver, tap and tail buffers (``u_convolver``)
+     - 11,127
+     - 17.4
+   * - Sample buffer and correction (``u_sample_buffer``)
+     - 10,770
+     - 16.9
+   * - Tone output and its 48-entry FIFO (``u_tone_out``)
+     - 5,843
+     - 9.2
+   * - Ports, sequencer, registers, register port, resets and engine feed
+     - 2,990
+     - 4.7
+   * - Hold buffers
+     - 3,343
+     - 5.2
+   * - Clock tree, with the macro clock-pin buffers
+     - 647
+     - 1.0
+   * - Scan-enable tree
+     - 563
+     - 0.9
+   * - Port buffers
+     - 227
+     - 0.4
+   * - Other repair buffers, and logic remapped by timing repair
+     - 5,039
+     - 7.9
+   * - Total
+     - 63,806
+     - 100
+
+The engine alone is close to half the estimate. Its twelve radix-2 stages each hold a butterfly and a twiddle
+multiply, pipelined for the clock, and its short delay lines (16 down to 1) are flip-flops. The sample buffer
+registers four 256-bit read words and selects between them, and the tone FIFO is built from flip-flops. The layout
+flow adds 18% to the cells of synthesis, mostly hold and repair buffers. M = 2 is the lowest accepted value, so the
+count stays.
+
 Placement
 ~~~~~~~~~
 

@@ -3,7 +3,8 @@ Runs
 
 Every layout run of the full design that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 scan flops, the clock gate, 5% OCV and 35 ps setup uncertainty, as the flow reports it at the end of each stage
-(placement with estimated wires, routing with extracted ones). Cells exclude the 7,700 taps and the 18 macros.
+(placement with estimated wires, routing with the global router's estimate, since the stage's extraction does not reach
+its timing report; sign-off's figures are in the records). Cells exclude the 7,700 taps and the 18 macros.
 
 .. list-table::
    :header-rows: 1
@@ -58,5 +59,26 @@ scan flops, the clock gate, 5% OCV and 35 ps setup uncertainty, as the flow repo
      - 0
      - 63,945
      - 9,863
+   * - r05
+     - 2fbf294 (grid), netlist of 3b7ca40
+     - detailed routing and fill, complete sign-off
+     - +19.6
+     - 0
+     - +10.4
+     - 3 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 63,806
+     - 9,853
+   * - r06
+     - f761194 (ECO), on the frozen database of f6b10da
+     - ECO on the final database, updated kit
+     - +24.8
+     - 0
+     - +13.2
+     - incremental only
+     - 0
+     - 64,391
+     - not recorded
 
-Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`.
+Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
+:doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`.
