@@ -226,6 +226,57 @@ Pins               Layer  Count    First     Last
 
 .. End of the generated pin tables.
 
+The two builds
+--------------
+
+The frozen build is the design of the RTL freeze on the installed kit. The ECO build (``isic_eco``) is the same routed
+database after the late kit update, which bans the smallest drive of each four-input AOI and OAI and of XOR2 and XNOR2
+in every Vt and raises wire capacitance 12% on M1 to M3 and 6% on M4 to M7. The frozen build holds no banned cell, so
+the ECO replaced none. At the new capacitance it added 460 hold buffers and resized 59 cells, and one of those
+(the buffer of ``reg_wdata[0]``) moved by one site. Outline, pins, pin order, macros and the M8 and M9 mesh are the
+same in both, and so are the RTL and the function. The top uses the ECO build with the updated kit and the frozen
+build with the installed one.
+
+The figures below are from the sign-off runs of run r08 (the release), each build at its own kit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Frozen build
+     - ECO build
+   * - Setup slack, slow corner
+     - +29.3 ps
+     - +24.0 ps
+   * - Hold slack, fast and slow corner
+     - +10.3 ps, +32.4 ps
+     - +12.4 ps, +33.4 ps
+   * - Clock latency at the slow corner (sign-off's clock_latency_ns)
+     - 264 ps
+     - 268 ps
+   * - Clock skew among the registers (sign-off's clock_skew_ns)
+     - 28 ps
+     - 29 ps
+   * - Clock-pin slew at the typical corner, worst
+     - 30.1 ps
+     - 30.7 ps
+   * - Static IR drop, worst rail
+     - 2.23%
+     - 2.23%
+   * - Power on the sustained workload
+     - 81.1 mW
+     - 81.3 mW
+   * - Placed cells, without taps, macros and fill
+     - 63,806
+     - 64,266
+   * - Wire capacitance, slow corner
+     - 100.2 pF
+     - 108.3 pF
+
+The SRAM macros have typical timing views only, so every figure on a path through a macro, and the macros' share of
+power and IR drop, is an estimate. The timing models of both builds rest on the same views.
+
 Hand-off views
 --------------
 

@@ -89,6 +89,16 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 63,806 (frozen), 64,266 (ECO)
      - 9,853 (frozen); ECO not recorded
+   * - r08
+     - f6419ab, release 1.0, clean make signoff
+     - both builds to GDS, views, SIGNOFF PASS at isic and isic_eco
+     - +19.6 (frozen), +16.6 (ECO, at the new capacitance)
+     - 0
+     - +10.4 (frozen), +12.3 (ECO)
+     - 3 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 63,806 (frozen), 64,266 (ECO)
+     - 9,853 (frozen); ECO not recorded
 
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
-:doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`.
+:doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`.

@@ -7,48 +7,64 @@ up to 128 late channel taps with the difference of the two remodulated tails, su
 the received symbol and takes the forward FFT. One shared radix-2^4 single-delay-feedback engine does all three
 transforms. The block is flat, in ASAP7 at 800 MHz, with 18 SRAM macros, and the modem holds four of them.
 
-![Routed layout, run r03](doc/isic_layout.png)
+![Routed layout of the frozen build, run r08](doc/isic_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst) and
-the integration notes in [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/runs.rst).
+the integration notes, for both builds, in [doc/integration.rst](doc/integration.rst). Runs are recorded in
+[runs/](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**. The first complete `signoff run` (run r04) passed 24 checks, among them slack in
-both modes at both corners, drc, lvs, routing and the testbench on both netlists; every item that is not met yet
-stands in [signoff/pending](signoff/pending) with its figure. The main miss is static IR drop at the register files
-on the east edge. The late kit update (ECO) has not been started.
+**Release 1.0** is the design and flow of commit f6419ab. A `make signoff` from a clean checkout of that commit,
+with build/ empty (run r08), gave `SIGNOFF PASS` for both levels, `isic` (the frozen build) and `isic_eco` (the
+build after the late kit update), and every one of the project's own checks passed. Later commits change only
+documents and the recorded figures. The design is signed off at both levels; the one open project item is below.
 
-RTL freeze is declared at commit 3b7ca40, with M = 2 and the outline fixed at a die of 319.896 x 162.000 um (core
-315.576 x 157.680 um, 53.0% starting utilization). From here an RTL change needs a reason from a report, a review or
-a failing test, recorded with it.
+Two builds are handed off. The frozen build is the design as it stood at RTL freeze (3b7ca40, M = 2, die 319.896 x
+162.000 um). The ECO build (`isic_eco`) is the frozen build's routed database taken through the late kit update by
+a scripted ECO: the update bans the 30 smallest-drive AOI, OAI, XOR2 and XNOR2 cells and raises wire capacitance 12% on
+M1 to M3 and 6% on M4 to M7. The frozen build holds none of the banned cells, so the ECO replaced none; it repaired
+hold at the new capacitance with 460 buffers and 59 resized cells and kept the outline, pins, macros and grid.
+
+What stays open is listed in [signoff/pending](signoff/pending): three gcell edges that exceed the global router's
+capacity after the flow's layer adjustments by one track each, all with free tracks (run r05). Four mutants of the
+sign-off draw survive; they are argued equivalent in the specification's Verification section, and the mutants
+check passes with 26 of 30, at its threshold. The drc check judges a sample of windows (109 of the die's 544 in each
+build, drawn by sign-off); the other windows were not checked.
 
 ## Targets and results
 
-| target | limit | result | from |
-|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns | sign-off setup slack +45.2 ps in every mode | complete sign-off on r03, ad0f15d |
-| hold at SS and FF | 0 ps | sign-off hold slack +8.3 ps | complete sign-off on r03, ad0f15d |
-| uncertainty, port budgets, derates | setup 35 ps, hold 8 ps; 450/600/680/560 ps, register port 2.0 ns | in the SDC; sign-off's sdc, constrained and exceptions checks pass on the placed design | early run on r03 |
-| outline | 2:1, west to east, 53% starting utilization | die 319.896 x 162.000 um, core 315.576 x 157.680 um, 53.03% | floorplan check, r03 |
-| routing layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | r03 |
-| SLVT share | at most 35% of cells | 4.2% at synthesis, 0.6% after routing | synthesis of 012ab5e, r03 |
-| convolver accumulate | one-cycle loop | one-cycle loop, 858.8 ps of slack with ideal clocks | accumulator-loop check on the synthesized netlist |
-| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 at M = 2 | 16,287 | testbench run workload, e5cc70f |
-| decision loop, no contention | 12,900 + 8,192/M = 16,996 at M = 2 | 16,310 | testbench run loop, e5cc70f |
-| convolver MACs M | 2 to 4, nearest 50,000 placed cells | 2 (60,188 placed, 65,880 routed) | r03 |
-| static IR drop | at most 2.5% per rail | 7.0% VDD, 4.2% VSS, at the east-edge register files (pending) | r04, 3144c1a |
-| clock-pin slew at TT | at most 60 ps | 92.7 ps on 187 pins in the complete run; 29.3 ps estimated after the fix (pending) | r04, cf365f0 |
-| DRC, LVS, routing | no class beyond a stock block's; clean | pass | complete sign-off on r03, ad0f15d |
-| power on the workload | | 81.1 mW | complete sign-off on r03, ad0f15d |
-| late kit update | no banned cell, every target at the new capacitance | not started | |
+Figures come from the sign-off runs of run r08 (a `make signoff` from a clean checkout of f6419ab with build/
+empty), unless the last column names another source.
+
+| target | limit | frozen build | ECO build | from |
+|---|---|---|---|---|
+| setup at SS, every mode | 1.25 ns, 35 ps uncertainty, 5% OCV | +29.3 ps | +24.0 ps | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | +10.3 ps (FF), +32.4 ps (SS) | +12.4 ps (FF), +33.4 ps (SS) | sign-off slack |
+| port budgets | 450/600/680/560 ps, register port 2.0 ns | met | met | sign-off sdc, constrained, slack |
+| outline | 2:1, west to east, 53% starting utilization, frozen | die 319.896 x 162.000 um, 53.12% for the present netlist | same (frozen check) | goals; floorplan check |
+| routing layers | signals M1 to M7, power M8 and M9 | met | met | sign-off routing; floorplan check |
+| static IR drop | at most 2.5% per rail | 2.23% (15.6 mV) | 2.23% (15.6 mV) | sign-off ir, bump array of the integration notes |
+| clock-pin slew at TT | at most 60 ps | 30.1 ps | 30.7 ps | sign-off clocks |
+| SLVT share | at most 35% of cells | 0.6% (378 of 63,806); 4.4% at synthesis | 0.6% (378 of 64,266) | own SLVT check on the synthesized and final netlists |
+| convolver accumulate | one-cycle loop | one-cycle loop, 888.0 ps of slack with ideal clocks | same logic | own accumulator-loop check on the synthesized netlist |
+| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 | 16,287 | same RTL | testbench run workload |
+| decision loop, no contention | 12,900 + 8,192/M = 16,996 | 16,310 | same RTL | testbench run loop |
+| convolver MACs M | 2 to 4 | 2 | 2 | testbench |
+| placed cells | about 50,000 | 63,806 (table by unit in the specification) | 64,266 | sign-off placement |
+| DRC, LVS, routing | no class beyond a stock block's; clean | pass (109 of 544 windows) | pass (109 of 544 windows) | sign-off drc, lvs, routing |
+| equivalence | netlist equal to the RTL | pass | pass | sign-off equiv, rtl; own equivalence run |
+| banned cells | none in the ECO build | 0 | 0 | own banned-cell check |
+| wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | sign-off parasitics at SS |
+| power on the workload | | 81.1 mW | 81.3 mW | sign-off power |
 
 ## Building and testing
 
 The tools the project needs are the machine's synthesis, place-and-route, simulation and equivalence tools (named in
 [tools/README.rst](tools/README.rst)), Verilator, OpenROAD, KLayout, Python 3 with numpy and pytest, and the `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/isic.toml` counts as signed off.
+command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off, for
+`signoff/isic.toml` (frozen build) and `signoff/isic_eco.toml` (ECO build).
 
 The test command, which CI runs, is:
 
@@ -59,7 +75,11 @@ coverage, mutants), the flow through placement with its gate on constraints, mac
 check, sign-off's early check on the placed design, and the project's own floorplan, SLVT, accumulator-loop and
 scan-shift checks.
 
-Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (hand-off LEF, Liberty per
-corner, netlist, SDC), `make equivalence`, `make check-floorplan`, `make picture`, and `make signoff`, which rebuilds
-every stage from the sources to GDS and runs the sign-off command and the project's own checks.
-Every stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
+`make signoff` rebuilds both builds from the sources to GDS and their hand-off views, runs `signoff run --record` on
+both levels and then the project's own checks (floorplan, scan shift through every chain, SLVT share, accumulator
+loop, equivalence, four-state, banned cells, and the worst-path and clock-tree reports of both builds). Other
+targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside: abstract LEF,
+Liberty at slow, typical and fast, netlist, SPEF per corner, stand-alone SDC by mode, pin order), `make kit-eco`,
+`make eco`, `make eco-gds`, `make views-eco`, `make check-banned`, `make timing-paths`, `make pin-order`,
+`make equivalence`, `make check-floorplan` and `make picture`. Every stage is redone only when the content of its
+inputs changes. `build/` may be a link to a cache folder.
