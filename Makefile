@@ -129,7 +129,7 @@ VIEW_MODES = func shift
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
-.PHONY: final gds views views-eco pin-order signoff
+.PHONY: final gds views views-eco pin-order signoff release
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views.done
@@ -228,7 +228,19 @@ signoff:
 	$(MAKE) check-banned || status=1; \
 	$(MAKE) timing-paths || status=1; \
 	$(MAKE) timing-paths BUILD=$(ECO_BUILD) SPEF_DIR=build/signoff/isic_eco/parasitics || status=1; \
+	$(MAKE) power-by-unit || status=1; \
+	$(MAKE) power-by-unit BUILD=$(ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
+	exit $$status
+
+# The release bars on both levels, after make signoff has built and recorded them. A release run compares its
+# figures with runs/signoff.csv, so it can't also record them.
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/isic.toml --release || status=1; \
+	signoff run signoff/isic_eco.toml --release || status=1; \
+	if [ $$status -ne 0 ]; then echo "make release: FAIL"; fi; \
 	exit $$status
 
 #### Timing paths
@@ -248,6 +260,18 @@ $(BUILD)/reports/timing_paths_%.txt: FORCE
 	  openroad -exit -no_splash scripts/timing_paths.tcl > $(BUILD)/logs/timing_paths_$*.log 2>&1 \
 	  || { grep -E '^(Error|timing_paths)' $(BUILD)/logs/timing_paths_$*.log; exit 1; }
 	grep -E '^timing_paths' $(BUILD)/logs/timing_paths_$*.log
+
+#### Power by unit
+# Workload power of a finished sign-off run by kind and by unit, from its instance power and the routed DEF
+
+SIGNOFF_RUN ?= build/signoff/isic
+
+.PHONY: power-by-unit
+power-by-unit:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_by_unit.py $(SIGNOFF_RUN) $(BUILD)/final.def --limits signoff/isic.limits.toml \
+	  > $(BUILD)/reports/power_by_unit.rst
+	cat $(BUILD)/reports/power_by_unit.rst
 
 #### Continuous integration
 # The flow through placement must not leave a constraint that matches nothing, an unconstrained endpoint,

@@ -124,6 +124,108 @@ x = 8.66 um and VSS from x = 3.66 um) and lands on both. The analysis feeds each
 share of the IR budget is 2.5% per rail, counted from those points to the cells. Drop in the package and above the
 bumps is the chip's share. A chip whose bumps land elsewhere over the block must repeat the analysis.
 
+Power budget
+~~~~~~~~~~~~
+
+Sign-off computes power at the typical corner (TT, 0.7 V, 25 C) over the whole sustained-workload run of the
+testbench (147 us at 800 MHz, six symbols with every input offered ahead of need), with the activity of a simulation
+without cell delays, so glitch power is left out. On the frozen build of run r08 it gives 81.1 mW, and 81.3 mW on the
+ECO build. Of this, 19.6 mW are the standard cells. The remaining 61.5 mW are the 18 macros, in two parts that are
+both estimates. The first is the power of the SRAMs' own Liberty views, which are typical only and not characterized
+for this block (37.5 mW). The second is the macro power that the specification sets for the IR-drop analysis,
+2.5 mW for each 256x256 macro and 1.0 mW for each other macro (24.0 mW), which sign-off adds on top of each macro's own
+figure.
+
+.. Made by scripts/power_by_unit.py from the sign-off power check of run r08 (build/signoff/isic).
+
+.. list-table::
+   :header-rows: 1
+
+By unit, the macros are counted with the unit that holds them, and repair buffers and the logic of synthesis with the
+unit that their outputs feed. The transform engine includes its input select (``u_engine_feed``), and registers and
+ports include the register bank and port, the reset synchronizers and the framing of the four input streams. Clock
+gates count with their unit.
+
+   * - Kind
+     - mW
+   * - Sequential cells
+     - 10.54
+   * - Combinational cells
+     - 4.97
+   * - Clock network
+     - 4.10
+   * - Macros, Liberty power of the typical views (estimate)
+     - 37.46
+   * - Macros, the specification's macro power (estimate)
+     - 24.00
+   * - Total
+     - 81.07
+   * - of which leakage
+     - 2.34
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (mW)
+     - Macros, Liberty (mW)
+     - Macros, specification (mW)
+     - Total (mW)
+   * - Transform engine
+     - 8.04
+     - 23.71
+     - 12.00
+     - 43.75
+   * - Sample buffer
+     - 2.60
+     - 9.17
+     - 10.00
+     - 21.77
+   * - Convolver
+     - 2.53
+     - 4.57
+     - 2.00
+     - 9.10
+   * - Tone output
+     - 1.68
+     - 0.00
+     - 0.00
+     - 1.68
+   * - Sequencer
+     - 0.11
+     - 0.00
+     - 0.00
+     - 0.11
+   * - Registers and ports
+     - 0.57
+     - 0.00
+     - 0.00
+     - 0.57
+   * - Clock tree (clkbuf_*, clkload*, macro_clock_buffer_*)
+     - 4.10
+     - 0.00
+     - 0.00
+     - 4.10
+   * - Other (scan enable tree, cells reaching no unit)
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Total
+     - 19.61
+     - 37.46
+     - 24.00
+     - 81.07
+
+A chip's power budget should take the full sign-off total, 81.1 mW for the frozen build and 81.3 mW for the ECO build,
+at the typical corner and per block (four blocks per modem). Both macro parts are kept, because neither can be shown
+to be too high until real SRAM views exist: the Liberty figure is the only power view of the macros, and the
+specification's figure is what the power grid was sized for. The leakage in that total (2.3 mW, almost all in the
+macros) is the typical corner's. Sign-off does not compute power at the slow or fast corner, so a budget at a hot
+corner must scale the leakage from the kit's own data. ``make power-by-unit`` writes both tables from a finished
+sign-off run (``scripts/power_by_unit.py``), and the ECO build's come from
+``make power-by-unit BUILD=build/isic_eco SIGNOFF_RUN=build/signoff/isic_eco``.
+
 Pins
 ----
 
@@ -264,7 +366,7 @@ The figures below are from the sign-off runs of run r08 (the release), each buil
    * - Static IR drop, worst rail
      - 2.23%
      - 2.23%
-   * - Power on the sustained workload
+   * - Power on the sustained workload, typical corner, both macro estimates (section "Power budget")
      - 81.1 mW
      - 81.3 mW
    * - Placed cells, without taps, macros and fill

@@ -133,20 +133,13 @@ def majority(labels):
     return sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="placed or routed DEF")
-    parser.add_argument("--lef", action="append", help="LEF of the cells and macros (default: the platform's)")
-    args = parser.parse_args()
-
-    lefs = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef/*.lef")))
-    if not lefs:
-        fail("no LEF given and none found under $FLOW_HOME/platforms/asap7/lef")
-    for path in lefs + [args.design]:
+def assign_units(design, lefs):
+    """Placed components of a DEF, the kind of each and the unit of each that has one."""
+    for path in lefs + [design]:
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
     masters = read_lef(lefs)
-    components, unplaced, nets = read_def(args.design)
+    components, unplaced, nets = read_def(design)
     missing = sorted({master for master in components.values() if master not in masters})
     if missing:
         fail(f"{len(missing)} masters have no LEF, such as {missing[0]}")
@@ -180,6 +173,22 @@ def main():
                 if found:
                     unit[name] = found
                     changed = True
+    return components, kinds, unit, unplaced
+
+
+def platform_lefs(given):
+    lefs = given or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef/*.lef")))
+    if not lefs:
+        fail("no LEF given and none found under $FLOW_HOME/platforms/asap7/lef")
+    return lefs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="placed or routed DEF")
+    parser.add_argument("--lef", action="append", help="LEF of the cells and macros (default: the platform's)")
+    args = parser.parse_args()
+    components, kinds, unit, unplaced = assign_units(args.design, platform_lefs(args.lef))
 
     # Table
     units = sorted({value for name, value in unit.items() if kinds[name] == "named"})

@@ -57,7 +57,7 @@ empty), unless the last column names another source.
 | equivalence | netlist equal to the RTL | pass | pass | sign-off equiv, rtl; own equivalence run |
 | banned cells | none in the ECO build | 0 | 0 | own banned-cell check |
 | wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | sign-off parasitics at SS |
-| power on the workload | | 81.1 mW | 81.3 mW | sign-off power |
+| power on the workload | | 81.1 mW at TT, macros estimated (integration notes, "Power budget") | 81.3 mW | sign-off power |
 
 ## Building and testing
 
@@ -77,9 +77,10 @@ scan-shift checks.
 
 `make signoff` rebuilds both builds from the sources to GDS and their hand-off views, runs `signoff run --record` on
 both levels and then the project's own checks (floorplan, scan shift through every chain, SLVT share, accumulator
-loop, equivalence, four-state, banned cells, and the worst-path and clock-tree reports of both builds). Other
-targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside: abstract LEF,
-Liberty at slow, typical and fast, netlist, SPEF per corner, stand-alone SDC by mode, pin order), `make kit-eco`,
-`make eco`, `make eco-gds`, `make views-eco`, `make check-banned`, `make timing-paths`, `make pin-order`,
-`make equivalence`, `make check-floorplan` and `make picture`. Every stage is redone only when the content of its
-inputs changes. `build/` may be a link to a cache folder.
+loop, equivalence, four-state, banned cells, the worst-path and clock-tree reports and the power by unit of both
+builds). `make release` then runs `signoff run --release` on both levels, the release bars, under which nothing may be
+open. Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside:
+abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, stand-alone SDC by mode, pin order),
+`make kit-eco`, `make eco`, `make eco-gds`, `make views-eco`, `make check-banned`, `make timing-paths`,
+`make pin-order`, `make equivalence`, `make check-floorplan`, `make power-by-unit` and `make picture`. Every
+stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
