@@ -224,7 +224,7 @@ The streams follow AXI4-Stream with these rules:
 * The block may hold tready low in any cycle and may raise it without tvalid. A source may leave gaps anywhere in a
   packet.
 * tlast ends a packet. tkeep, tstrb, tid, tdest and twakeup are not used, and all beats are full beats.
-* The tuser of an input packet is taken from its first beat. A source keeps it constant over the packet.
+* The tuser of an input packet is taken from its first beat, and the tuser of later beats is ignored.
 
 A sample packet is one symbol of 4096 samples. A packet that ends early is padded with zero samples to 4096 (FLAGS[6]),
 and beats after the 4096th up to tlast are dropped (FLAGS[7]). Decision packets are padded with zero decisions or cut
@@ -284,6 +284,15 @@ Each tap packet delivers a set h[1..L]. A set with tuser u is the shadow set unt
 with index u starts, and there it becomes the active set. If that symbol is not corrected, the set becomes active when
 its FFT starts. While a shadow set waits, ``s_tap_tready`` is low. After a core reset there is no active set, and
 symbols pass without correction until a set becomes active.
+
+Decision loop length
+~~~~~~~~~~~~~~~~~~~~
+
+The timing of the core is fixed by the cycles in which beats are offered and taken, so a decision loop without
+contention has an exact length. It is counted from the cycle in which the last final decision of symbol n-1 is accepted
+to the cycle in which the last tone of symbol n is transferred. The first-pass packet of n and the tap set are in before
+the final packet starts, the final packet is offered without gaps, no other job waits and ``m_tone_tready`` stays high.
+At M = 2 with 128 taps the loop takes exactly 16,310 cycles on a normal-prefix symbol and 13,300 on a long-prefix one.
 
 Registers
 ---------
@@ -427,8 +436,10 @@ Where requests meet
    * - A TONE_SYMBOLS read while the count advances
      - The read returns the value from before or after the increment, never a mixture.
    * - ``m_tone_tready`` low
-     - Tones wait in the output buffer. The engine then stops, and the input streams are held in turn. Nothing is
-       lost, but the budgets in the specification assume no back-pressure.
+     - Tones wait in the output buffer. Only the frame after an FFT, whose inputs push out its tones, and the last
+       sample of an FFT wait for room there. IFFT frames after them go on taking decisions, and the engine stops at
+       the last sample of the next FFT. The input streams are then held in turn. Nothing is lost, but the budgets in
+       the specification assume no back-pressure.
 
 Resets
 ------
@@ -466,6 +477,11 @@ the load is restarted from a TWIDDLE_ADDR write.
 
 After the reset ends, a new request is passed to the core only once the core side of the handshake is idle, so its
 acknowledge can be late by the rest of an access that was in flight.
+
+After a reset of at least the minimum length, ``reg_req`` is ignored up to the fourth rising edge of ``reg_clk`` at
+which ``reg_rst_n`` is high. A request that is high at that edge is handled as one raised just before it. For example,
+with the core side idle, a read raised in the cycle in which ``reg_rst_n`` rises takes exactly three ``reg_clk``
+cycles longer to be acknowledged than the same read raised from idle at the same phase of ``clk``.
 
 Both resets
 ~~~~~~~~~~~

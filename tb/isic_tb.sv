@@ -182,6 +182,7 @@ module isic_tb;
   longint earliest [STREAMS];
   int stop_word [STREAMS];
   int gap_percent [STREAMS];
+  bit scramble_user;
 
   // source state
   logic source_valid [STREAMS];
@@ -346,7 +347,8 @@ module isic_tb;
         if (may_offer(stream)) begin
           source_valid[stream] <= 1'b1;
           source_data[stream] <= beat_word(stream, source_word[stream]);
-          source_user[stream] <= packet_user[stream][source_packet[stream]];
+          source_user[stream] <= packet_user[stream][source_packet[stream]]
+                                  ^ ((scramble_user && source_beat[stream] != 0) ? 5'h1F : 5'h00);
           source_last[stream] <= (source_beat[stream] == packet_length[stream][source_packet[stream]] - 1);
         end else begin
           source_valid[stream] <= 1'b0;
@@ -893,6 +895,22 @@ module isic_tb;
     end
   endtask
 
+  // exact loop lengths at M = 2 with 128 taps
+  localparam int LOOP_NORMAL_CYCLES = 16310;
+  localparam int LOOP_LONG_CYCLES = 13300;
+
+  task automatic check_exact_loop(input int symbol, input longint loop_cycles);
+    int expected;
+    if (macs != 2 || packet_count[TAPS] != 1 || packet_length[TAPS][0] != TAPS_MAX) begin
+      fail("no exact loop length for this MAC count or tap set");
+      return;
+    end
+    expected = packet_user[SAMPLES][symbol][3:0] == 0 ? LOOP_LONG_CYCLES : LOOP_NORMAL_CYCLES;
+    if (loop_cycles != expected) begin
+      fail($sformatf("symbol %0d: decision loop %0d cycles, exactly %0d expected", symbol, loop_cycles, expected));
+    end
+  endtask
+
   // decision loop without contention
   task automatic run_loop();
     longint longest;
@@ -920,6 +938,7 @@ module isic_tb;
       wait_tones(symbol + 1, 60000);
       loop_cycles = tone_done_cycle[symbol] - start;
       $display("symbol %0d: %0d cycles from the last final decision to the last tone", symbol, loop_cycles);
+      check_exact_loop(symbol, loop_cycles);
       if (loop_cycles > longest) longest = loop_cycles;
     end
     check_pass(60000);
@@ -1089,6 +1108,43 @@ module isic_tb;
     check_pass(symbols * 40000);
   endtask
 
+  // The first-pass packet of index 8 is never sent, so the symbol of index 8, in the second slot, finds
+  // index 9 at the head. It is left uncorrected and the packet is kept. No final packet is sent either,
+  // so that symbol also waits out DEADLINE. Tone values are not checked, since the case expects them
+  // corrected.
+  localparam int LOST_POLLS = 3000;
+
+  task automatic run_lost_first();
+    logic [31:0] value;
+    int polls;
+    load_named_case("deadline");
+    symbols = 2;
+    first_checked = symbols;
+    allowed[SAMPLES] = 2;
+    allowed[FIRST] = 1;
+    allowed[TAPS] = 1;
+    wait_packets(FIRST, 1, 60000);
+    source_packet[FIRST] = 2;
+    source_word[FIRST] = packet_offset[FIRST][2];
+    allowed[FIRST] = 3;
+
+    polls = 0;
+    do begin
+      reg_read(ADDR_TONE_SYMBOLS, value);
+      polls++;
+      if (polls > LOST_POLLS) begin
+        fail("TONE_SYMBOLS never reached 2 after a lost first-pass packet and a missing final packet");
+        break;
+      end
+    end while (value < 2);
+    wait_cycles(300);
+    reg_expect(ADDR_FLAGS, '1, 32'h0000_0200, "FLAGS after a lost first-pass packet and a missing final packet");
+    if (source_done[FIRST] != 1 || source_done[FINAL] != 0 || tone_symbol != 2 || s_dec_first_tvalid !== 1'b1) begin
+      fail($sformatf("lost first-pass packet: %0d first-pass packets, %0d final packets, %0d tone symbols",
+                     source_done[FIRST], source_done[FINAL], tone_symbol));
+    end
+  endtask
+
   // core reset during a transfer
   bit access_busy;
 
@@ -1226,6 +1282,70 @@ module isic_tb;
     reg_expect(ADDR_DEADLINE, '1, deadline, "DEADLINE after a one-cycle register-port reset");
   endtask
 
+  // A twiddle word is written again with its own value in mid-traffic, and a register-port reset lands
+  // while the commit of its high half waits for the engine. The core must still commit that half as it
+  // was written, or the tones that follow go wrong. A commit waits at most 256 cycles in a frame.
+  localparam int COMMIT_WORD = 100;
+  localparam int COMMIT_WAIT = 300;
+
+  task automatic reg_reset_during_commit(input bit access_after, input logic [31:0] deadline);
+    logic [31:0] unused;
+    bit completed;
+    reg_write(ADDR_TWIDDLE_ADDR, COMMIT_WORD);
+    reg_write(ADDR_TWIDDLE_DATA, twiddle[2 * COMMIT_WORD]);
+    fork
+      reg_access(1, ADDR_TWIDDLE_DATA, twiddle[2 * COMMIT_WORD + 1], unused, completed);
+      begin
+        @(posedge reg_clk);
+        while (reg_req !== 1'b1) @(posedge reg_clk);
+        repeat (3) @(posedge reg_clk);
+        reg_reset_before_edge(access_after, deadline);
+      end
+    join
+    wait_cycles(COMMIT_WAIT);
+  endtask
+
+  // reg_clk edges from a read request to its acknowledge, the request raised with the end of a reset or from idle
+  task automatic timed_read(input bit after_reset, output int edges);
+    @(posedge reg_clk);
+    if (after_reset) begin
+      #(2.0 * REG_HALF_NS - EDGE_LEAD_NS);
+      reg_rst_n = 1'b0;
+      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    end
+    #(DRIVE_NS);
+    reg_rst_n = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_DEADLINE;
+    reg_req = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < REG_TIMEOUT);
+    reg_req = 1'b0;
+    repeat (REG_TIMEOUT) begin
+      if (reg_ack === 1'b0) break;
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+    end
+  endtask
+
+  // The port opens at a fixed edge after a register-port reset, three cycles after an idle request would be taken.
+  task automatic reg_reset_open_edge();
+    int idle_edges;
+    int reset_edges;
+    timed_read(0, idle_edges);
+    timed_read(1, reset_edges);
+    $display("read from idle: %0d edges, read raised with the end of a register-port reset: %0d edges", idle_edges,
+             reset_edges);
+    if (reset_edges != idle_edges + 3) begin
+      fail($sformatf("read raised with the end of a register-port reset took %0d edges, expected %0d", reset_edges,
+                     idle_edges + 3));
+    end
+  endtask
+
   // register-port reset at every cycle of an access
   task automatic run_reset_reg();
     logic [31:0] deadline;
@@ -1235,6 +1355,7 @@ module isic_tb;
     reg_write(ADDR_DEADLINE, deadline);
     release_all();
     wait_cycles(200);
+    reg_reset_during_commit(0, deadline);
     for (int offset = 0; offset < 16; offset++) begin
       fork
         reg_access(offset % 2, ADDR_DEADLINE, deadline, value, completed);
@@ -1249,6 +1370,7 @@ module isic_tb;
     for (int offset = 0; offset < 8; offset++) begin
       reg_reset_pulse(offset, deadline);
     end
+    reg_reset_open_edge();
     if (source_word[SAMPLES] == 0 || tone_symbol >= symbols) begin
       fail("register-port resets did not land in mid-traffic");
     end
@@ -1311,6 +1433,12 @@ module isic_tb;
     while (tone_symbol < 1 || (tone_symbol == 1 && tone_position < N - HOLD_FROM_END)) @(negedge clk);
     tone_hold = 1;
     wait_cycles(HOLD_CYCLES);
+
+    // IFFT frames never wait for tone room
+    if (source_done[FIRST] != released[FIRST]) begin
+      fail($sformatf("first-pass packets taken while tones were held: %0d of %0d", source_done[FIRST],
+                     released[FIRST]));
+    end
     tone_hold = 0;
     check_pass(symbols * 40000);
   endtask
@@ -1600,11 +1728,15 @@ module isic_tb;
           core_reset();
           run_order(1);
         end
-        "errors": run_free(symbols * 40000);
+        "errors": begin
+          scramble_user = 1;
+          run_free(symbols * 40000);
+        end
         "deadline": begin
           run_deadline();
           check_flags_clear();
           run_stall();
+          run_lost_first();
         end
         "reset_core": run_reset_core();
         "reset_reg": run_reset_reg();
