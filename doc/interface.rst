@@ -522,3 +522,10 @@ Known limitations
 * A decision packet that stops after its first beat holds the block until the packet completes or the core is reset,
   because DEADLINE does not apply to a packet that has started (see "Symbol pairing"). The modem must finish every
   packet that it starts, or reset the core when it cannot.
+* A register-port reset that ends while a TWIDDLE_DATA commit still waits for the engine breaks the rule of "Register-port
+  reset alone" that a new request waits until the core side is idle. The register side checks only that the last
+  acknowledge has fallen, so a request raised right after such a reset is passed on, answered by the commit's
+  acknowledge with its read data, and never performed. A commit waits only while a transform reads the table, that is
+  when the table is written during stream traffic, which a correct load already avoids. After a register-port reset
+  during a twiddle load with traffic running, the host must wait 100 ``reg_clk`` cycles before the next access. The
+  testbench run reset_reg_commit shows the miss and is listed in tb/misses.txt, outside the sign-off runs.

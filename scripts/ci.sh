@@ -37,6 +37,7 @@ step four_state make four-state
 
 # function
 step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
+step known_misses bash tb/run_bench.sh
 
 # flow through placement
 step place make place THREADS="$threads"

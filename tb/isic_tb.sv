@@ -1288,6 +1288,11 @@ module isic_tb;
   localparam int COMMIT_WORD = 100;
   localparam int COMMIT_WAIT = 300;
 
+  // Known miss of the design (test=reset_reg_commit, outside the sign-off runs): with an access in the first
+  // cycle after that reset, the register side passes it on while the core side still waits for the commit, and
+  // the commit's acknowledge answers it.
+  bit commit_access_after;
+
   task automatic reg_reset_during_commit(input bit access_after, input logic [31:0] deadline);
     logic [31:0] unused;
     bit completed;
@@ -1355,7 +1360,7 @@ module isic_tb;
     reg_write(ADDR_DEADLINE, deadline);
     release_all();
     wait_cycles(200);
-    reg_reset_during_commit(0, deadline);
+    reg_reset_during_commit(commit_access_after, deadline);
     for (int offset = 0; offset < 16; offset++) begin
       fork
         reg_access(offset % 2, ADDR_DEADLINE, deadline, value, completed);
@@ -1669,7 +1674,7 @@ module isic_tb;
       "errors": case_name = "errors";
       "deadline": case_name = "deadline";
       "backpressure": case_name = "long_only";
-      "reset_reg", "reset_both", "gate_freeze", "regs": case_name = "first";
+      "reset_reg", "reset_reg_commit", "reset_both", "gate_freeze", "regs": case_name = "first";
       default: begin
         case_name = "first";
         fail($sformatf("unknown test %s", test));
@@ -1740,6 +1745,10 @@ module isic_tb;
         end
         "reset_core": run_reset_core();
         "reset_reg": run_reset_reg();
+        "reset_reg_commit": begin
+          commit_access_after = 1;
+          run_reset_reg();
+        end
         "reset_both": run_reset_both();
         "backpressure": run_backpressure();
         "gate_freeze": run_gate_freeze();

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the testbench in Verilator and run every line of tb/runs.txt.
+# Build the testbench in Verilator, run every line of tb/runs.txt and check the known misses of tb/misses.txt.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -52,6 +52,27 @@ while read -r plusargs; do
   fi
 done < tb/runs.txt
 printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+
+# Known misses of the design: each must still fail, with its listed message
+while IFS='|' read -r plusargs message; do
+  if [ -z "$plusargs" ] || [ "${plusargs:0:1}" = "#" ]; then
+    continue
+  fi
+  plusargs=$(echo "$plusargs" | sed 's/ *$//')
+  message=$(echo "$message" | sed 's/^ *//')
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  log="$build/$name.log"
+  timeout 600 "$build/obj/Visic_tb" $plusargs +period_ns="$period_ns" > "$log" 2>&1
+  status=$?
+  last=$(grep -v '^- ' "$log" | grep -v '^ *$' | tail -n 1)
+  if { [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; } && [ -n "$message" ] && grep -qF -- "$message" "$log"; then
+    passed=$((passed + 1))
+    printf 'MISS  %-32s fails as listed: %s\n' "$name" "$message"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-32s does not fail as listed in tb/misses.txt, see %s\n' "$name" "$log"
+  fi
+done < tb/misses.txt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
