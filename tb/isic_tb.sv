@@ -898,6 +898,7 @@ module isic_tb;
   // exact loop lengths at M = 2 with 128 taps
   localparam int LOOP_NORMAL_CYCLES = 16310;
   localparam int LOOP_LONG_CYCLES = 13300;
+  localparam int LOOP_UNCORRECTED_CYCLES = 4131;
 
   task automatic check_exact_loop(input int symbol, input longint loop_cycles);
     int expected;
@@ -911,32 +912,74 @@ module isic_tb;
     end
   endtask
 
-  // decision loop without contention
+  // One symbol of a loop run: its inputs are held until the previous symbol's tones are out, and its final packet
+  // for hold cycles more. Gives the cycles from the last final decision to the last tone, or -1 for a symbol
+  // without a predecessor.
+  task automatic loop_symbol(input int symbol, input int hold, output longint loop_cycles);
+    longint start;
+    loop_cycles = -1;
+    if (symbol > 0) begin
+      wait_tones(symbol, 60000);
+    end
+    allowed[SAMPLES] = symbol + 1;
+    allowed[FIRST] = packets_for(FIRST, symbol + 1);
+    wait_packets(SAMPLES, symbol + 1, 60000);
+    wait_packets(FIRST, allowed[FIRST], 60000);
+    if (!has_predecessor[symbol]) begin
+      return;
+    end
+    wait_cycles(hold);
+    allowed[FINAL] = packets_for(FINAL, symbol + 1);
+    wait_packets(FINAL, allowed[FINAL], 60000);
+    start = done_cycle[FINAL][allowed[FINAL] - 1];
+    wait_tones(symbol + 1, 60000);
+    loop_cycles = tone_done_cycle[symbol] - start;
+  endtask
+
+  // The loop with CONTROL[0] = 0, from a core reset, with the final packets held 500 + offset cycles. Run at
+  // offsets 0 and 1, it meets each sample slot's last decision at both parities of the cycles since its symbol
+  // began. Tones are captured, not compared: the regs run checks the values of an uncorrected symbol.
+  task automatic run_loop_uncorrected(input int offset);
+    longint loop_cycles;
+    int measured;
+    hold_all();
+    core_reset();
+    reg_write(ADDR_CONTROL, 0);
+    tone_reference = CAPTURE;
+    allowed[TAPS] = released[TAPS];
+    measured = 0;
+    for (int symbol = 0; symbol < symbols; symbol++) begin
+      loop_symbol(symbol, 500 + offset, loop_cycles);
+      if (loop_cycles < 0) begin
+        continue;
+      end
+      $display("uncorrected, offset %0d, symbol %0d: %0d cycles from the last final decision to the last tone",
+               offset, symbol, loop_cycles);
+      if (loop_cycles != LOOP_UNCORRECTED_CYCLES) begin
+        fail($sformatf("uncorrected symbol %0d: decision loop %0d cycles, exactly %0d expected", symbol, loop_cycles,
+                       LOOP_UNCORRECTED_CYCLES));
+      end
+      measured++;
+    end
+    check_pass(60000);
+    if (measured == 0) begin
+      fail("no uncorrected symbol with a predecessor to measure the loop on");
+    end
+  endtask
+
+  // decision loop without contention, then the same uncorrected
   task automatic run_loop();
     longint longest;
-    longint start;
     longint loop_cycles;
     int bound;
     hold_all();
     allowed[TAPS] = released[TAPS];
     longest = 0;
     for (int symbol = 0; symbol < symbols; symbol++) begin
-      if (symbol > 0) begin
-        wait_tones(symbol, 60000);
-      end
-      allowed[SAMPLES] = symbol + 1;
-      allowed[FIRST] = packets_for(FIRST, symbol + 1);
-      wait_packets(SAMPLES, symbol + 1, 60000);
-      wait_packets(FIRST, allowed[FIRST], 60000);
-      if (!has_predecessor[symbol]) begin
+      loop_symbol(symbol, 500, loop_cycles);
+      if (loop_cycles < 0) begin
         continue;
       end
-      wait_cycles(500);
-      allowed[FINAL] = packets_for(FINAL, symbol + 1);
-      wait_packets(FINAL, allowed[FINAL], 60000);
-      start = done_cycle[FINAL][allowed[FINAL] - 1];
-      wait_tones(symbol + 1, 60000);
-      loop_cycles = tone_done_cycle[symbol] - start;
       $display("symbol %0d: %0d cycles from the last final decision to the last tone", symbol, loop_cycles);
       check_exact_loop(symbol, loop_cycles);
       if (loop_cycles > longest) longest = loop_cycles;
@@ -946,6 +989,8 @@ module isic_tb;
       fail("no symbol with a predecessor to measure the loop on");
       return;
     end
+    run_loop_uncorrected(0);
+    run_loop_uncorrected(1);
     bound = 12900 + 8192 / macs;
     $display("FIGURE macs %0d", macs);
     $display("FIGURE loop_cycles %0d", longest);
