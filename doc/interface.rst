@@ -293,6 +293,8 @@ contention has an exact length. It is counted from the cycle in which the last f
 to the cycle in which the last tone of symbol n is transferred. The first-pass packet of n and the tap set are in before
 the final packet starts, the final packet is offered without gaps, no other job waits and ``m_tone_tready`` stays high.
 At M = 2 with 128 taps the loop takes exactly 16,310 cycles on a normal-prefix symbol and 13,300 on a long-prefix one.
+With CONTROL[0] = 0 the FFT no longer waits for a convolution, and the loop of either kind of symbol takes exactly
+4,131 cycles.
 
 Registers
 ---------
@@ -522,10 +524,11 @@ Known limitations
 * A decision packet that stops after its first beat holds the block until the packet completes or the core is reset,
   because DEADLINE does not apply to a packet that has started (see "Symbol pairing"). The modem must finish every
   packet that it starts, or reset the core when it cannot.
-* A register-port reset that ends while a TWIDDLE_DATA commit still waits for the engine breaks the rule of "Register-port
-  reset alone" that a new request waits until the core side is idle. The register side checks only that the last
-  acknowledge has fallen, so a request raised right after such a reset is passed on, answered by the commit's
-  acknowledge with its read data, and never performed. A commit waits only while a transform reads the table, that is
-  when the table is written during stream traffic, which a correct load already avoids. After a register-port reset
-  during a twiddle load with traffic running, the host must wait 100 ``reg_clk`` cycles before the next access. The
-  testbench run reset_reg_commit shows the miss and is listed in tb/misses.txt, outside the sign-off runs.
+* A register-port reset that ends while a TWIDDLE_DATA commit still waits for the engine breaks the rule of
+  "Register-port reset alone" that a new request waits until the core side is idle. The register side checks only
+  that the last acknowledge has fallen, so a request raised right after such a reset is passed on, answered by the
+  commit's acknowledge with its read data, and never performed. A commit waits only while a transform reads the
+  table, that is when the table is written during stream traffic, which a correct load already avoids. After a
+  register-port reset during a twiddle load with traffic running, the host must wait 100 ``reg_clk`` cycles before
+  the next access. The testbench run reset_reg_commit shows the miss and is listed in tb/misses.txt, outside the
+  sign-off runs.

@@ -752,7 +752,10 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
    * - loop, 3 symbols
      - sustained
      - Each symbol's inputs held until the previous symbol's tones are out, and its final packet for 500 cycles more,
-       so that nothing contends. Prints ``FIGURE loop_cycles``.
+       so that nothing contends. Prints ``FIGURE loop_cycles`` and requires the exact loop length of the interface
+       specification, section "Decision loop length". Then the same sequence twice from a core reset with
+       CONTROL[0] = 0, the final packets held 500 and then 501 cycles, requiring the exact length of an uncorrected
+       symbol's loop, so that an FFT started one cycle late in either sample slot shows.
    * - live
      - live
      - One symbol every 28,500 cycles with the modem's first-pass and final delays. The sample stream is never
@@ -763,19 +766,22 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
    * - errors
      - errors
      - Mismatched indices, early and late tlast on three streams, a lost final packet, the no-predecessor bit, and tap
-       sets of 100, 130 and 80 beats.
+       sets of 100, 130 and 80 beats. Every beat after the first of a packet carries another tuser.
    * - deadline
      - deadline, stall, stall_resume
      - A final packet not offered within DEADLINE, then dropped as late. Then a final packet that stops after 1000
        beats for ten DEADLINE periods, with the outcome stated in the interface specification, section "Symbol
-       pairing", and after a core reset three later symbols of the same channel.
+       pairing", and after a core reset three later symbols of the same channel. Last, a lost first-pass packet whose
+       symbol also gets no final packet (FLAGS[9] only).
    * - reset_core, 3 symbols
      - sustained
      - A one-cycle core reset, and core resets in each of 48 cycles of register accesses, during a twiddle load and
        during a transfer on each stream, the last with a register access in the first cycle after the reset.
    * - reset_reg
      - first
-     - A register-port reset in each of 16 cycles of an access, and one-cycle pulses, in mid-traffic.
+     - A register-port reset in each of 16 cycles of an access, and one-cycle pulses, in mid-traffic. A twiddle word
+       rewritten with its own value while a register-port reset meets the commit of its high half, and the
+       ``reg_clk`` edge at which the port takes its first request after a reset.
    * - reset_both, seed 7
      - first
      - Both resets together, twice, after random register writes.
@@ -783,7 +789,7 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
      - long_only
      - Gaps on all four input streams and tone tready high 60% of the time, on long-prefix symbols with short tap sets.
        Then, after a core reset, tones held from the last 26 of a symbol until past the next FFT, whose last sample
-       must wait for room in the tone FIFO.
+       must wait for room in the tone FIFO, while every first-pass packet must still be taken.
    * - gate_freeze
      - first
      - A core reset with the engine frozen behind its closed clock gate, and one with the tone output held. Then the
@@ -793,27 +799,126 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
      - The register map, reserved bits, byte addresses, the twiddle load, RW1C of FLAGS, CONTROL[0] = 0 and a missing
        tap set.
 
+One more run, reset_reg_commit, is kept outside the twelve because it fails on the design. It is the reset_reg run with
+a read in the first cycle after the register-port reset that meets the twiddle commit, and that read is answered by
+the commit's acknowledge (interface specification, section "Known limitations"). ``tb/misses.txt`` lists it with the
+line that it prints, and ``tb/run_bench.sh``, which CI runs, fails if the run passes or fails in another way.
+
+Mutant draws
+~~~~~~~~~~~~
+
+Sign-off's mutants check draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of
+which 14 must be caught. We ran the sign-off draw and three more (``--seed 2``, ``3`` and ``4``) and took up every
+survivor, with a test where some sequence at the ports shows it and with an argument below where none does. The
+figures are those of run r10, with the present testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Draw
+     - All, of 30 (bar 26)
+     - Control, of 20 (bar 14)
+     - Survivors and how each was settled
+   * - default
+     - 26
+     - 20
+     - 9, 17, 24, 29: argued equivalent below.
+   * - seed 2
+     - 26 (25 before)
+     - 16 (14 before)
+     - 6, 15, 16, 29 and 97, 102, 103, 105: argued equivalent below. 20 is now caught by the reset_reg run (the
+       port's opening edge), 90 by the reset_reg run (the commit across a register-port reset) and 106 by the errors
+       run (later-beat tuser).
+   * - seed 3
+     - 27 (26 before)
+     - 19 (19 before)
+     - 11, 19, 29 and 109: argued equivalent below. 31 is now caught by the deadline run (lost first-pass packet).
+   * - seed 4
+     - 27 (26 before)
+     - 20 (17 before)
+     - 8, 22, 25: argued equivalent below. 29 (the engine clock inverted at its gate) is now caught by the loop run
+       (exact loop length), 94 (the FFT-started flag of sample slot 1 inverted) by the loop run (exact loop length
+       of uncorrected symbols), 105 by the deadline run (lost first-pass packet) and 107 by the backpressure run
+       (first-pass packets taken while tones are held).
+
+The default draw and the draw of seed 2 reach the bar over all modules with no margin, because four of the survivors
+of each are argued equivalent below; no further test can catch them. Mutant 94 of seed 4 makes the flag toggle in
+every cycle in which nothing sets it, so the FFT of a symbol in sample slot 1 can start one cycle late. A corrected
+symbol hides that, since its FFT waits for the head correction, so the loop run also times uncorrected symbols, with
+the final packet offered at both parities of the cycles since the symbol began.
+
 Mutants that no test can catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw survive every run, and we find no sequence at the ports that tells them apart from
-the design.
+For each of these we find no sequence at the ports that tells the mutant apart from the design. The draw and the
+mutant's number in it are given in parentheses.
 
-* ``bank_read_done`` in the delay line of stage 2 without its reset. The flag is recomputed in every cycle from the tick
-  and its parity, so it differs only in the first cycle of a reset, where it can load the held word once more with
-  data read at the reset edge. That word is popped at ticks 2 and 3 after the reset (counting from 0), which at stage
-  2 carry positions 514 and 515 of the frame before frame 0 (frame 0 leaves the stage from tick 3584 on). The held
-  word from before the reset is just as arbitrary, so no frame sees the difference.
-* The tone FIFO's entry write with ``push`` stuck at 1, so that the entry at the write pointer is written in every
-  cycle. That entry is free unless the FIFO holds all 48 entries. The feed takes a beat whose tone enters the FIFO only
-  while the count is at most 16, and the tone enters 26 cycles after its beat, so at most 26 tones are on their way
-  when the count passes 16, and the count never exceeds 42.
-* ``rd_en_gated`` stuck at 1 in the register file of stage 4, which reads the macro in every cycle. The read data
-  register loads only in the cycle after a tick, from that tick's read, so with ``scan_en`` low the extra reads are never
-  used. With ``scan_en`` high the design's own read data is undefined, and so are the tones (interface specification,
-  section "Test ports").
-* The engine clock gate's test pin stuck at 0. Every flop behind the gate either loads only in cycles that keep the
-  gate open (a valid bit in the engine, an output valid, or a twiddle write) or is a pipeline register whose content no
-  valid bit carries on, so an open gate changes no result. The interface specification states this for ``test_mode``,
-  and the gate_freeze run checks it. The pin shows only in scan shift, where the chains pass through the flops behind
-  the gate, and the scan shift simulation of the stitched netlist runs with ``test_mode`` high.
+* ``bank_read_done`` in the delay line of stage 2 without its reset (default 9). The flag is recomputed in every cycle
+  from the tick and its parity, so it differs only in the first cycle of a reset, where it can load the held word once
+  more with data read at the reset edge. That word is popped at ticks 2 and 3 after the reset (counting from 0), which
+  at stage 2 carry positions 514 and 515 of the frame before frame 0 (frame 0 leaves the stage from tick 3584 on). The
+  held word from before the reset is just as arbitrary, so no frame sees the difference.
+* The tone FIFO's entry write with ``push`` stuck at 1 (default 17, seed 4 22), so that the entry at the write pointer
+  is written in every cycle. The tone port's registers load only from the FIFO head on a pop, and a pop needs a count
+  of at least 1, where the read pointer differs from the write pointer, so the extra writes reach no port, in valid or
+  invalid cycles, unless the FIFO holds all 48 entries. The feed takes a beat whose tone enters the FIFO only while the
+  count is at most 16, and the tone enters 25 cycles after its beat, so at most 26 tones are on their way when the
+  count passes 16, and the count never exceeds 42.
+* ``rd_en_gated`` stuck at 1 in the register file of stage 4 (default 24), which reads the macro in every cycle. The
+  read data register loads only in the cycle after a tick, from that tick's read, so with ``scan_en`` low the extra
+  reads are never used. With ``scan_en`` high the design's own read data is undefined, and so are the tones
+  (interface specification, section "Test ports").
+* The engine clock gate's test pin stuck at 0 (default 29, seed 3 29), or its enable stuck at 1 (seed 2 29). Every flop
+  behind the gate either loads only in cycles that keep the gate open (a valid bit in the engine, an output valid, or a
+  twiddle write) or is a pipeline register whose content no valid bit carries on, so an open gate changes no result,
+  and a gate that ignores ``test_mode`` gives the results of ``test_mode`` low. The interface specification states this
+  for ``test_mode``, and the gate_freeze run checks it. The test pin shows only in scan shift, where the chains pass
+  through the flops behind the gate, and the scan shift simulation of the stitched netlist runs with ``test_mode``
+  high.
+* Bit 4 of the rounded value cleared in the low saturation test of the stage 5 W16 multiplier (seed 2 6). The test
+  compares x = ``(value + 8192) >>> 14`` with -32768, and the mutant lowers x by 16 where bit 4 is set. Below -32768
+  the test stays true. At or above -32768 a value with bit 4 set is at least -32752, because -32768 is a multiple of
+  32, so the lowered value is at least -32768 and the test stays false. The negated form gives the same range.
+* Bit 3 of x flipped in the low saturation test of the stage 8 butterfly (seed 4 8), with x = ``(value + 1) >>> 1``.
+  Stage 8 has no input conjugation and the sum of two 16-bit parts is at least -65536, so x is at least -32768 and the
+  test is never true. Values from -32768 to -32761 move up by 8, and those from -32760 to -32753 move down to -32768 at
+  the lowest, so the mutated test is never true either.
+* ``frame_tag`` loaded at input 2047 of each engine frame as well as, or instead of, input 4095 (``in_count[11]``
+  inverted in the compare, seed 2 15, and bit 3 of ``in_count + 1`` stuck at 1, seed 4 25, which makes the count meet
+  0xfff at every 2048th input). The feed holds one tag over all 4096 inputs of a frame, and ``frame_tag`` is read only
+  while ``out_count`` is 0, at the output of input 4095, which comes a fixed latency after input 4095 entered with no
+  later input 2047 in between. A tag loaded early is seen only by the stage 11 conjugation of a sample that no valid
+  bit carries on.
+* ``exponent_valid`` of the twiddle table reset to 1 (seed 2 16). The extra 1 can start a macro read only if the read
+  control then asks for a table entry, and during a reset of at least the minimum length the position is held at 256,
+  so the read control marks exponent 0 from the third reset edge on and no read starts. After a reset pulse shorter
+  than the minimum, one spurious read can delay a twiddle commit that arrives in exactly that cycle by one core cycle,
+  and the interface does not time that acknowledge.
+* The engine input register loaded in every cycle (``take`` stuck at 1, seed 2 102). ``in_valid`` is still ``take``
+  registered, so in every cycle with ``in_valid`` high the register holds the beat taken the cycle before, as in the
+  design. In other cycles its content reaches only the stage 0 output register, which no valid bit carries on.
+* ``out_tag`` loaded whenever ``out_count`` is 0, not only at the tick there (seed 2 103). Before input 4095 of a frame
+  enters, ``frame_tag`` holds the tag that ``out_tag`` already holds, and after it enters both load the new tag by the
+  tick. The conjugation uses ``out_tag`` only while ``out_count`` is not 0, and the tail pick-off and tone output only
+  with ``out_valid``.
+* ``out_started`` stuck at 1 (seed 3 19). ``out_valid`` then rises for the outputs of the first 4095 inputs after a
+  reset, which carry the reset tag, kind 0 (flush). The tail pick-off takes only first-pass and final kinds and the tone
+  output only the FFT kind, so nothing is written. The clock gate may stay open one cycle longer, which changes no
+  result.
+* The FFT grant of sample-buffer macro 1 inverted in its chip enable (seed 2 97). Macro 1 holds words 256 to 511 of
+  slot 0, which only the FFT reads. The mutant reads it in every cycle without a grant, at ``read_word``, which moves
+  only on a grant, and not in the cycle of the grant. From word 16 on each grant follows a cycle without one, because
+  the FFT word registers stay full and a word drains in eight cycles while a fetch takes three, so the read one cycle
+  before the grant fetches the same word, and no write reaches the macro in between. Every tone is the same.
+* Bit 7 of the sample buffer's ``sample_count`` stuck at 1 (seed 2 105). The count only forms ``fft_last``, which
+  clears ``fft_busy``, which only blocks ``fft_start``. The mutant clears it at the 2048th sample of the frame, but a
+  new FFT is planned only while the engine feed is idle, and the feed is busy until it takes the 4096th sample.
+* ``combine_stage2`` of the tail buffer reset to 1 (seed 3 11). The second cycle after a core reset then writes a stale
+  word to a stale tail address and sets its written bit. Every region is cleared by the first IFFT of the pair that
+  uses it, which starts only after a sample has been accepted, and the convolver reads only words written after that
+  clear, so the stale word is never read.
+* ``rec_correct[pair_slot]`` stuck at 1 in ``last_ifft`` (seed 3 109). ``last_ifft`` matters only at the execute of a
+  planned IFFT, and an IFFT is planned only when ``rec_correct`` of its slot is 1. It can fall before the execute only
+  through a lost packet on the stream that is not planned, and in that case (the first IFFT of a pair) ``last_ifft``
+  is 0 in both designs.
