@@ -1153,25 +1153,39 @@ module isic_tb;
     check_pass(symbols * 40000);
   endtask
 
-  // The first-pass packet of index 8 is never sent, so the symbol of index 8, in the second slot, finds
-  // index 9 at the head. It is left uncorrected and the packet is kept. No final packet is sent either,
-  // so that symbol also waits out DEADLINE. Tone values are not checked, since the case expects them
-  // corrected.
+  // Two symbols of the deadline case from sample packet base on, with the tap set of packet tap_set. The
+  // first-pass packet of symbol lost (0 or 1, which is also its sample slot) is never sent, so that symbol
+  // finds the next index at its head. It is left uncorrected and the packet is kept. The second symbol gets
+  // no final packet either, so it also waits out DEADLINE, and the first-pass packet after its own stays
+  // offered. Tone values are not checked, since the case expects them corrected. The runs lose index 8
+  // (next 9) in slot 1, index 9 (next 10) in slot 0 and index 10 (next 11) in slot 1, so that the expected
+  // next index has bit 1 set in both slots.
   localparam int LOST_POLLS = 3000;
 
-  task automatic run_lost_first();
+  task automatic start_at(input int stream, input int packet);
+    source_packet[stream] = packet;
+    source_word[stream] = packet_offset[stream][packet];
+  endtask
+
+  task automatic run_lost_first(input int base, input int lost, input int tap_set);
     logic [31:0] value;
     int polls;
     load_named_case("deadline");
     symbols = 2;
     first_checked = symbols;
-    allowed[SAMPLES] = 2;
-    allowed[FIRST] = 1;
-    allowed[TAPS] = 1;
-    wait_packets(FIRST, 1, 60000);
-    source_packet[FIRST] = 2;
-    source_word[FIRST] = packet_offset[FIRST][2];
-    allowed[FIRST] = 3;
+    start_at(SAMPLES, base);
+    start_at(TAPS, tap_set);
+    allowed[SAMPLES] = base + 2;
+    allowed[TAPS] = tap_set + 1;
+    if (lost == 0) begin
+      start_at(FIRST, base + 1);
+    end else begin
+      start_at(FIRST, base);
+      allowed[FIRST] = base + 1;
+      wait_packets(FIRST, 1, 60000);
+      start_at(FIRST, base + 2);
+    end
+    allowed[FIRST] = base + 3;
 
     polls = 0;
     do begin
@@ -1183,7 +1197,9 @@ module isic_tb;
       end
     end while (value < 2);
     wait_cycles(300);
-    reg_expect(ADDR_FLAGS, '1, 32'h0000_0200, "FLAGS after a lost first-pass packet and a missing final packet");
+    reg_expect(ADDR_FLAGS, '1, 32'h0000_0200,
+               $sformatf("FLAGS after a lost first-pass packet of index %0d and a missing final packet",
+                         packet_user[SAMPLES][base + lost][3:0]));
     if (source_done[FIRST] != 1 || source_done[FINAL] != 0 || tone_symbol != 2 || s_dec_first_tvalid !== 1'b1) begin
       fail($sformatf("lost first-pass packet: %0d first-pass packets, %0d final packets, %0d tone symbols",
                      source_done[FIRST], source_done[FINAL], tone_symbol));
@@ -1786,7 +1802,9 @@ module isic_tb;
           run_deadline();
           check_flags_clear();
           run_stall();
-          run_lost_first();
+          run_lost_first(0, 1, 0);
+          run_lost_first(2, 0, 1);
+          run_lost_first(2, 1, 1);
         end
         "reset_core": run_reset_core();
         "reset_reg": run_reset_reg();
