@@ -771,8 +771,9 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
      - deadline, stall, stall_resume
      - A final packet not offered within DEADLINE, then dropped as late. Then a final packet that stops after 1000
        beats for ten DEADLINE periods, with the outcome stated in the interface specification, section "Symbol
-       pairing", and after a core reset three later symbols of the same channel. Last, a lost first-pass packet whose
-       symbol also gets no final packet (FLAGS[9] only).
+       pairing", and after a core reset three later symbols of the same channel. Last, three times from a core
+       reset, a lost first-pass packet whose symbol also gets no final packet (FLAGS[9] only): index 8 in sample slot
+       1, and index 9 in slot 0 and index 10 in slot 1, whose next indices have bit 1 set.
    * - reset_core, 3 symbols
      - sustained
      - A one-cycle core reset, and core resets in each of 48 cycles of register accesses, during a twiddle load and
@@ -808,7 +809,7 @@ Mutant draws
 ~~~~~~~~~~~~
 
 Sign-off's mutants check draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of
-which 14 must be caught. We ran the sign-off draw and three more (``--seed 2``, ``3`` and ``4``) and took up every
+which 14 must be caught. We ran the sign-off draw and four more (``--seed 1``, ``2``, ``3`` and ``4``) and took up every
 survivor, with a test where some sequence at the ports shows it and with an argument below where none does. The
 figures are those of run r10, with the present testbench.
 
@@ -824,6 +825,11 @@ figures are those of run r10, with the present testbench.
      - 26
      - 20
      - 9, 17, 24, 29: argued equivalent below.
+   * - seed 1
+     - 26 (25 before)
+     - 20 (20 before)
+     - 1, 13, 16, 29: argued equivalent below. 8 (bit 1 of the next index of sample slot 0 cleared) is now caught by
+       the deadline run (lost first-pass packet in slot 0).
    * - seed 2
      - 26 (25 before)
      - 16 (14 before)
@@ -842,11 +848,11 @@ figures are those of run r10, with the present testbench.
        of uncorrected symbols), 105 by the deadline run (lost first-pass packet) and 107 by the backpressure run
        (first-pass packets taken while tones are held).
 
-The default draw and the draw of seed 2 reach the bar over all modules with no margin, because four of the survivors
-of each are argued equivalent below; no further test can catch them. Mutant 94 of seed 4 makes the flag toggle in
-every cycle in which nothing sets it, so the FFT of a symbol in sample slot 1 can start one cycle late. A corrected
-symbol hides that, since its FFT waits for the head correction, so the loop run also times uncorrected symbols, with
-the final packet offered at both parities of the cycles since the symbol began.
+The default draw and the draws of seeds 1 and 2 reach the bar over all modules with no margin, because four of the
+survivors of each are argued equivalent below; no further test can catch them. Mutant 94 of seed 4 makes the flag toggle
+in every cycle in which nothing sets it, so the FFT of a symbol in sample slot 1 can start one cycle late. A corrected
+symbol hides that, since its FFT waits for the head correction, so the loop run also times uncorrected symbols, with the
+final packet offered at both parities of the cycles since the symbol began.
 
 Mutants that no test can catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -869,7 +875,8 @@ mutant's number in it are given in parentheses.
   read data register loads only in the cycle after a tick, from that tick's read, so with ``scan_en`` low the extra
   reads are never used. With ``scan_en`` high the design's own read data is undefined, and so are the tones
   (interface specification, section "Test ports").
-* The engine clock gate's test pin stuck at 0 (default 29, seed 3 29), or its enable stuck at 1 (seed 2 29). Every flop
+* The engine clock gate's test pin stuck at 0 (default 29, seed 3 29), or its enable or its test pin stuck at 1 (seed 2
+  29, seed 1 29). Every flop
   behind the gate either loads only in cycles that keep the gate open (a valid bit in the engine, an output valid, or a
   twiddle write) or is a pipeline register whose content no valid bit carries on, so an open gate changes no result,
   and a gate that ignores ``test_mode`` gives the results of ``test_mode`` low. The interface specification states this
@@ -922,3 +929,24 @@ mutant's number in it are given in parentheses.
   planned IFFT, and an IFFT is planned only when ``rec_correct`` of its slot is 1. It can fall before the execute only
   through a lost packet on the stream that is not planned, and in that case (the first IFFT of a pair) ``last_ifft``
   is 0 in both designs.
+* Bit 11 of the sample buffer's ``sample_count`` reset to 1 (seed 1 1). The count changes only on a drain of an FFT word
+  register, or is cleared when an FFT starts. After a reset the word registers are empty and no fetch is in flight,
+  and they fill only from reads that an active FFT is granted, so the first drain comes after the first FFT start,
+  which has cleared the count. The reset value is never read.
+* The write enable of the stage 5 delay line's register file stuck at 1 (seed 1 13), so that the line writes in every
+  cycle with ``scan_en`` low, not only at a tick. Between ticks the write address and the held sample do not change,
+  and both are those that the next tick writes, so the extra writes put the same word at the same address one or more
+  cycles early. That address was last read before the write address reached it, since the read address runs three
+  ahead of the write address, and reads happen only at ticks, so no read sees an early write. After a reset the held
+  sample is the one that the first tick writes in the design too.
+* The slot test inverted in ``slot_complete`` of the head correction (seed 1 16), so that a slot counts as incomplete
+  while corrections of the other slot are staged, and as complete while only its own are staged and no read-modify-write
+  is running. The FFT reads ``slot_complete`` only for a head word that is not yet written back. The first difference
+  needs corrections of the other slot while this slot's FFT reads head words, but the other slot's convolution starts
+  only with a frame after this FFT, whose head words are read in its first frame. The second difference lasts one cycle:
+  the idle cycle after a read-modify-write, with the last correction already staged and ``corr_done`` seen. That
+  write-back is of the word before the last, and the FFT, which cannot pass a word before its write-back, is granted
+  that word in the same cycle, so it never waits at the last word in that cycle. A probe of the RTL (not kept) found no
+  cycle of the second difference in the twelve runs; in the deadline run with a tap set of 113 or 121 taps it found two,
+  each with the FFT at the word before the last, and the mutant passed the deadline run with sets of 97 to 101, 121 and
+  122 taps.
