@@ -129,22 +129,22 @@ Power budget
 
 Sign-off computes power at the typical corner (TT, 0.7 V, 25 C) over the whole sustained-workload run of the
 testbench (147 us at 800 MHz, six symbols with every input offered ahead of need), with the activity of a simulation
-without cell delays, so glitch power is left out. On the frozen build of run r08 it gives 81.1 mW, and 81.3 mW on the
+without cell delays, so glitch power is left out. On the frozen build of run r10 it gives 81.1 mW, and 81.3 mW on the
 ECO build. Of this, 19.6 mW are the standard cells. The remaining 61.5 mW are the 18 macros, in two parts that are
 both estimates. The first is the power of the SRAMs' own Liberty views, which are typical only and not characterized
 for this block (37.5 mW). The second is the macro power that the specification sets for the IR-drop analysis,
 2.5 mW for each 256x256 macro and 1.0 mW for each other macro (24.0 mW), which sign-off adds on top of each macro's own
 figure.
 
-.. Made by scripts/power_by_unit.py from the sign-off power check of run r08 (build/signoff/isic).
-
-.. list-table::
-   :header-rows: 1
-
 By unit, the macros are counted with the unit that holds them, and repair buffers and the logic of synthesis with the
 unit that their outputs feed. The transform engine includes its input select (``u_engine_feed``), and registers and
 ports include the register bank and port, the reset synchronizers and the framing of the four input streams. Clock
 gates count with their unit.
+
+.. Made by scripts/power_by_unit.py from the sign-off power check of run r10 (build/signoff/isic).
+
+.. list-table::
+   :header-rows: 1
 
    * - Kind
      - mW
@@ -339,7 +339,7 @@ the ECO replaced none. At the new capacitance it added 460 hold buffers and resi
 same in both, and so are the RTL and the function. The top uses the ECO build with the updated kit and the frozen
 build with the installed one.
 
-The figures below are from the sign-off runs of run r08 (the release), each build at its own kit:
+The figures below are from the sign-off runs of run r10 (release 1.0.1), each build at its own kit:
 
 .. list-table::
    :header-rows: 1

@@ -809,9 +809,9 @@ Mutant draws
 ~~~~~~~~~~~~
 
 Sign-off's mutants check draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of
-which 14 must be caught. We ran the sign-off draw and four more (``--seed 1``, ``2``, ``3`` and ``4``) and took up every
-survivor, with a test where some sequence at the ports shows it and with an argument below where none does. The
-figures are those of run r10, with the present testbench.
+which 14 must be caught. The sign-off draw and four more (``--seed 1``, ``2``, ``3`` and ``4``) were run, and every
+survivor was taken up, with a test where some sequence at the ports shows it and with an argument below where none does.
+The figures are those of run r10, with the present testbench.
 
 .. list-table::
    :header-rows: 1

@@ -100,5 +100,27 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 63,806 (frozen), 64,266 (ECO)
      - 9,853 (frozen); ECO not recorded
 
+   * - r09
+     - 87914e2, on the layouts of r08
+     - sign-off's release bars at isic and isic_eco, and mutant draws with seeds 2 to 4
+     - +29.3 (frozen), +24.0 (ECO), sign-off's figures
+     - 0
+     - +10.3 (frozen), +12.4 (ECO), sign-off's figures
+     - not rerun
+     - not rerun
+     - 63,806 (frozen), 64,266 (ECO)
+     - 9,628 (frozen), 9,663 (ECO), sign-off's figures
+   * - r10
+     - 40525e5, release 1.0.1, clean make signoff and make release
+     - both builds to GDS, views, SIGNOFF PASS at isic and isic_eco, release bars passed at both
+     - +19.6 (frozen), +16.6 (ECO, at the new capacitance)
+     - 0
+     - +10.4 (frozen), +12.3 (ECO)
+     - 3 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 63,806 (frozen), 64,266 (ECO)
+     - 9,853 (frozen), 9,888 (ECO)
+
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
-:doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`.
+:doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
+:doc:`r09_release_bars`, :doc:`r10_release_1_0_1`.

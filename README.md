@@ -16,10 +16,12 @@ the integration notes, for both builds, in [doc/integration.rst](doc/integration
 
 ## Status
 
-**Release 1.0** is the design and flow of commit f6419ab. A `make signoff` from a clean checkout of that commit,
-with build/ empty (run r08), gave `SIGNOFF PASS` for both levels, `isic` (the frozen build) and `isic_eco` (the
-build after the late kit update), and every one of the project's own checks passed. Later commits change only
-documents and the recorded figures. The design is signed off at both levels; the one open project item is below.
+**Release 1.0.1** is commit 40525e5. A `make signoff` from a clean checkout of that commit, with build/ empty (run
+r10), gave `SIGNOFF PASS` for both levels, `isic` (the frozen build) and `isic_eco` (the build after the late kit
+update), with every one of the project's own checks passing, and `make release` then passed sign-off's release bars
+(`signoff run --release`, under which nothing may be open) at both levels on those layouts. The design, constraints
+and layout scripts are those of release 1.0 (f6419ab), and every figure is unchanged; 1.0.1 adds tests, the power
+split and documents. Later commits change only documents and the recorded figures.
 
 Two builds are handed off. The frozen build is the design as it stood at RTL freeze (3b7ca40, M = 2, die 319.896 x
 162.000 um). The ECO build (`isic_eco`) is the frozen build's routed database taken through the late kit update by
@@ -27,16 +29,24 @@ a scripted ECO: the update bans the 30 smallest-drive AOI, OAI, XOR2 and XNOR2 c
 M1 to M3 and 6% on M4 to M7. The frozen build holds none of the banned cells, so the ECO replaced none; it repaired
 hold at the new capacitance with 460 buffers and 59 resized cells and kept the outline, pins, macros and grid.
 
-What stays open is listed in [signoff/pending](signoff/pending): three gcell edges that exceed the global router's
-capacity after the flow's layer adjustments by one track each, all with free tracks (run r05). Four mutants of the
-sign-off draw survive; they are argued equivalent in the specification's Verification section, and the mutants
-check passes with 26 of 30, at its threshold. The drc check judges a sample of windows (109 of the die's 544 in each
-build, drawn by sign-off); the other windows were not checked.
+What stays open is listed in [signoff/pending](signoff/pending), as two items of the project's own that sign-off does
+not judge. The first is a miss of the design found in 1.0.1: a register-port reset that ends while a TWIDDLE_DATA
+commit waits for the engine lets the next register request through, and the commit's acknowledge answers it. It
+needs a twiddle load during stream traffic, which a correct load avoids anyway, and the host's workaround is given in
+the interface specification, section "Known limitations". The RTL stays as released until a new freeze, and the
+testbench run that shows the miss is kept and listed in tb/misses.txt. The second is three gcell edges that exceed
+the global router's capacity after the flow's layer adjustments by one track each, all with free tracks (run r05).
+
+The mutants check passes on sign-off's draw with 26 of 30 and 20 of 20, at its bar in all modules. On four more draws
+(seeds 1 to 4) it gives 26, 26, 27 and 27 of 30 and 20, 16, 19 and 20 of 20. Every survivor is argued equivalent in the
+specification's Verification section, which has the table of draws, so the draws at the bar cannot gain margin from
+tests. The drc check judges a sample of windows (109 of the die's 544 in each build, drawn by sign-off); the other
+windows were not checked.
 
 ## Targets and results
 
-Figures come from the sign-off runs of run r08 (a `make signoff` from a clean checkout of f6419ab with build/
-empty), unless the last column names another source.
+Figures come from the sign-off runs of run r10 (a `make signoff` from a clean checkout of 40525e5 with build/
+empty), unless the last column names another source. They equal those of release 1.0 (run r08).
 
 | target | limit | frozen build | ECO build | from |
 |---|---|---|---|---|
