@@ -145,3 +145,81 @@ and S1 to S6 from the second review. The testbench runs and scripts named in the
      - None in the design: the demapper sends a started packet to its end. The interface specification states the
        outcome and lists it as a known limitation, and a core reset ends the wait.
      - deadline (stall phase)
+
+Release 1.1: register-port busy level
+-------------------------------------
+
+The register-port ECO of release 1.1 changes the architecture, so it was reviewed in the same way. Rows E1 to E3 come
+from a review of the planned change against the requirements and the released design. Rows E4 to E7 come from a
+second review, by a reviewer who had no part in the change and got only the requirements and the change as
+specified and written in RTL. That review worked ordinary and back-to-back accesses, register-port resets at every
+phase of an access (among them a waiting twiddle commit, with the request in the first cycle after the reset), one-edge
+and minimum-length pulses, core resets with the busy level high, both resets, random start states, metastability
+either way in each synchronizer, and the scan stitching. It found the busy level sound in every case, and found the
+four faults below, of which E4 to E6 are older than the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A separate run for the commit case would be a thirteenth run, which sign-off refuses, and left out of the bench
+       it is judged on no netlist. No sign-off run reaches the new logic, because reset_reg resets only during DEADLINE
+       accesses, which end well inside the reset. A mutant that removes the busy term survives every run.
+     - Serious
+     - The patched copy keeps twelve runs. Its reset_reg run makes the access in the first cycle after a reset that
+       meets a waiting commit, over a sweep of offsets and wait lengths, and reset_reg_commit and its line in the
+       list of misses are dropped from the copy only.
+     - reset_reg on the patched RTL, synthesis and final netlist; mutant draws on the patched copy
+   * - E2
+     - The change adds three flops, but the plan stitched one reg_clk flop, which left a scan flop with an open scan
+       input, and the chain checks and scan shift ran only on the earlier builds.
+     - Minor
+     - Both reg_clk flops join chain 7, first stage ahead of the second, ``core_busy`` joins the nearest clk chain, and
+       all three take the scan-enable net. The chain checks run on the ECO's final DEF and the scan shift on its
+       netlist.
+     - check_floorplan and scan shift on the new build
+   * - E3
+     - With both the acknowledge and the busy level tested in the idle state, the acknowledge term is redundant (it is
+       never high without the busy level), so its mutants are certain survivors.
+     - Minor
+     - The idle state tests the busy level alone and the acknowledge only while it waits. The interface specification
+       carries the argument that a stale acknowledge cannot answer a new request.
+     - Mutant draws; the reset sweep of reset_reg
+   * - E4
+     - At power-up with a write held in the register side's random state, both resets applied together at their
+       minimum lengths: the core side leaves reset within 17.5 ns and takes the request before the register side
+       clears it after more than 20 ns, so a register holds a written value after both resets.
+     - Serious
+     - The interface specification requires ``rst_n`` to be released no earlier than ``reg_rst_n`` whenever the two
+       overlap, power-up included, and the integration notes repeat it. The register side has then cleared its
+       request long before the core takes requests. The RTL is not changed, because the rule costs the modem nothing
+       and applies to all three builds.
+     - Reasoning; every run's power-up and reset_both release both resets together, as the rule allows
+   * - E5
+     - The core reset is released in the one ``clk`` period before the register-side reset clears a waiting request.
+       The core side takes the request with the held address and data in transit while they are cleared, and performs
+       a write that the host never issued.
+     - Serious
+     - The same release rule excludes the case, since the core side is still in reset while the register side clears
+       its request. The alternative, keeping the held address and data through a register-port reset, is left for a
+       later freeze.
+     - Reasoning; no run releases the core reset first
+   * - E6
+     - A reset pulse shorter than the minimum gives ``rst`` for one cycle, while the specification counted two
+       ``rst`` edges for the clock gates, so it seemed that flops behind a closed gate could keep their state.
+     - Minor
+     - None in the design. The gate's latch is transparent while the clock is low, so ``rst`` opens it for the edge
+       that ends the ``rst`` cycle, at which the flops behind it still see ``rst`` high. The specification, section
+       "Clocks and resets", now says so.
+     - gate_freeze at the minimum length; a one-cycle pulse with the engine frozen is not run
+   * - E7
+     - The argument that a stale acknowledge cannot answer a new request counted the synchronizer edges wrongly.
+     - Minor
+     - Text corrected in the interface specification, section "Register-port busy level".
+     - The reset sweep of reset_reg

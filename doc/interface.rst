@@ -398,6 +398,13 @@ The request crosses to the core through a two-flop synchronizer and the acknowle
 TWIDDLE_DATA that commits a word lands in the macro only in a cycle in which the engine does not read it, and its
 acknowledge waits until then.
 
+Release 1.1 (build ``isic_reset_eco``) adds a busy level to the handshake, so that a register-port reset cannot leave
+an acknowledge behind that answers the next request. The core side drives ``core_busy``, a register that rises at the
+``clk`` edge at which the core takes a request and falls at the edge at which its acknowledge falls, and a third
+two-flop synchronizer carries it to ``reg_clk``. The register side takes a new request only while the synchronized
+busy level is low, and looks at the synchronized acknowledge only while it waits for an answer. Section "Register-port
+busy level" below gives the outcomes. The two earlier builds have no busy level.
+
 Where requests meet
 -------------------
 
@@ -452,7 +459,8 @@ Power-up
 The state of the block is unknown at power-up, so its outputs are undefined until each reset has taken effect. A
 ``tvalid``, ``tready`` or ``reg_ack`` can be high in the first four cycles of its domain's clock after the reset is
 first asserted, and a beat transferred then has no meaning. Both resets must therefore be applied after power-up,
-for at least their minimum length, before any traffic.
+for at least their minimum length, before any traffic, and ``rst_n`` must rise no earlier than ``reg_rst_n`` (see
+"Both resets").
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -490,6 +498,14 @@ Both resets
 
 Each domain behaves as above. When both are released, the block is in its reset state with the twiddle table kept.
 
+Whenever the two resets overlap, ``rst_n`` must be released no earlier than ``reg_rst_n``. The core side leaves its
+reset within 17.5 ns of a minimum-length ``rst_n`` pulse, but the register side clears its request only at the fifth
+``reg_clk`` edge after ``reg_rst_n`` falls. A core side released first can therefore take a request that the register
+side held before its reset (at power-up, one in the random start state), and it can load the address and write data
+while the register-side reset is clearing them, which performs a write that the host never issued. Released in this
+order, the register side has cleared its request long before the core side takes requests again. The rule holds for
+every build.
+
 An access that meets a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -499,6 +515,54 @@ and that copy is the one that counts. An access whose acknowledge had already cr
 which then clears it. Which of the two happens
 depends on the phase of the two clocks, so a host that must know reads the register back. A twiddle load that meets a
 core reset is restarted from a TWIDDLE_ADDR write.
+
+Register-port busy level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section holds for release 1.1 (build ``isic_reset_eco``) only. The acknowledge is never high without the busy
+level, because ``core_busy`` rises at least one ``clk`` cycle before the acknowledge can, and both fall at the same
+``clk`` edge, on a completed handshake or on a core reset. The crossings are bounded to one ``clk`` period (1.25 ns),
+so the two arrive at their synchronizers less than one ``reg_clk`` period apart. Suppose the register side takes a
+request at ``reg_clk`` edge X, where it sees the synchronized busy level low. The busy level's first stage sampled it low at
+edge X-2, so the acknowledge had fallen by then too, less than 1.25 ns apart, and the acknowledge's first stage
+samples it low at edge X-1 with at least 3.75 ns to spare. The register side looks at the acknowledge first at edge
+X+1, where its second stage holds that sample. The acknowledge rises again only after the core side has taken the new
+request, so a stale acknowledge can never answer it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - What the host sees in release 1.1
+   * - Ordinary access, no reset
+     - Exactly what it saw before. While the register side is idle, the core side is either idle or acknowledging
+       the last access, so the busy level and the acknowledge are high together and fall at the same ``clk`` edge.
+       A new request is taken at the same ``reg_clk`` edge as in the earlier builds, and every access keeps its
+       latency.
+   * - Register-port reset alone
+     - As specified in "Register-port reset alone". An access that the core side had taken is completed there
+       exactly once, and its acknowledge is not given. After the reset ends, a request is handled as one raised just
+       before the later of two ``reg_clk`` edges: the fourth rising edge at which ``reg_rst_n`` is high, and the
+       second rising edge after the ``clk`` edge at which the acknowledge of the old access falls (the third, where
+       that ``clk`` edge comes too close before a ``reg_clk`` edge to be sampled there). It then runs as an ordinary
+       access, gets exactly one acknowledge with its own read data, and a write takes effect exactly once. A
+       twiddle commit can hold the old access for up to 256 ``clk`` cycles.
+   * - Register-port reset with the core side idle
+     - A read raised in the cycle in which ``reg_rst_n`` rises is acknowledged exactly three ``reg_clk`` cycles later
+       than the same read raised from idle, as in the earlier builds.
+   * - Core reset alone
+     - As specified in "Core reset alone" and "An access that meets a core reset". The busy level falls with the
+       acknowledge at the first edge of the synchronized reset. A register side that still waits keeps its request
+       high, and the core performs the access once the reset ends and acknowledges it once.
+   * - Core reset while the busy level is high and the register side is idle
+     - This follows a register-port reset that met an access. The core reset ends the old access, and the busy level
+       falls with it, so the waiting request is handled as one raised just before the second (or third) rising edge
+       of ``reg_clk`` after that reset edge. It is performed once the core reset ends, as an access that arrives
+       during a core reset, and acknowledged once.
+   * - Both resets
+     - Each domain behaves as above, and the busy level is low once the core reset has acted. When both are released,
+       the first request is handled as after a register-port reset with the core side idle.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,11 +588,12 @@ Known limitations
 * A decision packet that stops after its first beat holds the block until the packet completes or the core is reset,
   because DEADLINE does not apply to a packet that has started (see "Symbol pairing"). The modem must finish every
   packet that it starts, or reset the core when it cannot.
-* A register-port reset that ends while a TWIDDLE_DATA commit still waits for the engine breaks the rule of
-  "Register-port reset alone" that a new request waits until the core side is idle. The register side checks only
+* In the two earlier builds (``isic`` and ``isic_eco``, release 1.0.1) a register-port reset that ends while a
+  TWIDDLE_DATA commit still waits for the engine breaks the rule of "Register-port reset alone" that a new request
+  waits until the core side is idle. Release 1.1 (``isic_reset_eco``) fixes it with the busy level above. The register side checks only
   that the last acknowledge has fallen, so a request raised right after such a reset is passed on, answered by the
   commit's acknowledge with its read data, and never performed. A commit waits only while a transform reads the
   table, that is when the table is written during stream traffic, which a correct load already avoids. After a
   register-port reset during a twiddle load with traffic running, the host must wait 100 ``reg_clk`` cycles before
-  the next access. The testbench run reset_reg_commit shows the miss and is listed in tb/misses.txt, outside the
-  sign-off runs.
+  the next access. For the earlier builds the testbench run reset_reg_commit shows the miss and is listed in
+  tb/misses.txt, outside the sign-off runs.

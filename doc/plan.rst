@@ -493,11 +493,14 @@ later. The clocks must run throughout a reset.
 The minimum length of each reset is eight cycles of its own clock, with that clock running: ``rst_n`` low for at
 least 8 ``clk`` cycles (10 ns) and ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles (40 ns). The sequence needs one
 cycle to sample the input, two in the synchronizer, one for ``ifc_enable`` to fall before ``rst`` rises, and two
-``rst`` edges (one opens the clock gates, the next passes an edge to the flops behind them), so eight leaves two cycles
-of margin. Every valid bit and pointer of the pipelines is reset in one edge, and the data registers without reset are
+``rst`` edges (``rst`` rises at the first and opens the clock gates, whose latches are transparent while the clock is
+low, and the second, with ``rst`` still high, reaches the flops behind them), so eight leaves two cycles of margin. A
+pulse shorter than the minimum still gives ``rst`` for one whole cycle, which spans both edges. Every valid bit and pointer of the pipelines is reset in one edge, and the data registers without reset are
 never used without a valid bit, so no pipeline depth adds to the length. A request that the synchronizer has seen always
 runs the whole sequence, however short it was. The register-port crossing adds nothing to the length of ``reg_rst_n``,
-because after that reset a request is passed to the core only once the core side of the handshake is idle.
+because after that reset a request is passed to the core only once the core side of the handshake is idle. Only
+release 1.1 keeps that rule in every case (section "Register-port ECO"). The two earlier builds break it when the reset
+ends while a twiddle commit waits.
 
 What each reset does at the ports is specified in the interface specification, section "Resets".
 
@@ -728,6 +731,37 @@ O2A1O1Ixp33) and of XOR2 and XNOR2 (xp5), and raises the wire capacitance in the
 RC. The ECO runs on the frozen build's routed database. It keeps the outline, pins, macro placement and power grid,
 replaces all banned instances, and repairs timing at the new capacitance. Its sign-off configuration (``isic_eco``)
 uses the same limits with a ``[frozen]`` table.
+
+Register-port ECO
+-----------------
+
+Both 1.0.1 builds keep one fault of the register port. A register-port reset clears the request, but after it the
+register side checks only that the synchronized acknowledge is low. If the core side is still in an access when the
+reset ends (a TWIDDLE_DATA commit that waits while a transform reads the table), the next request is passed on, the
+old access's acknowledge answers it with the old read data, and the new access is never performed.
+
+Release 1.1 fixes this with a busy level. ``core_busy`` is a clk register in ``isic_reg_port`` that is set at the edge
+at which the core side takes a request (idle to access) and cleared at the edge at which its acknowledge falls (the
+request has fallen) or by ``rst``. A third two-flop synchronizer (``u_busy_sync``) carries it to reg_clk. The idle
+state of the register side tests the synchronized busy level in place of the synchronized acknowledge, and the
+acknowledge is tested only in the wait state, as before. Because the acknowledge rises after the busy level and falls
+at the same edge, the busy level covers every cycle in which an acknowledge is on its way. The new crossing falls under
+the same 1.25 ns bound between the clocks as the request and acknowledge, so its arrival at the reg_clk side differs
+from the acknowledge's by less than one reg_clk period. A request taken at the edge at which the busy level is first
+seen low is therefore never answered by the old acknowledge. The interface specification, section "Register-port busy
+level", gives what the host sees in each case. In ordinary operation the busy level and the acknowledge are equal
+whenever the register side is idle, so no access changes its latency.
+
+The change is made as an ECO on the kit-updated build's final database and becomes a third build, ``isic_reset_eco``.
+The RTL and testbench changes are patches in ``eco/`` that make applies to a copy of ``rtl/`` and ``tb/``. The copy
+is synthesized with the frozen synthesis script, which already keeps every banned cell out, and the ECO takes the
+register port's changed cones from that netlist. It adds the three flops (``core_busy`` on clk and the two stages of
+``u_busy_sync`` on reg_clk) and the gates of the changed next-state logic, removes the gates that the change leaves
+without a load, and places the new cells in free sites next to the register port below the north edge. The new flops
+become scan flops. Both reg_clk flops join chain 7 with the first stage ahead of the second, so the chain never ends on
+it, and ``core_busy`` joins the clk chain of the nearest scan flop. Only the touched nets are routed again, timing is
+repaired at both corners at the updated capacitance, and every other cell keeps its place. The outline, pins, pin
+order, macros and the M8/M9 grid do not change.
 
 Verification
 ------------
