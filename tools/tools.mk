@@ -63,3 +63,36 @@ define run_four_state
 	  status=$$?; grep -E 'XCHECK|unknown' four_state.log | head -n 10; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' four_state.log
 endef
+
+# Equivalence of a final netlist with the RTL
+# The RTL ties the scan outputs low and the chains drive them in the netlist, so they leave both designs, and the
+# reference's x values are not don't-cares (golden_x: free). $(1) is the netlist, $(2) the working folder.
+define run_final_equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	gatesyn ref --top isic $(addprefix --lib ,$(file < $(BUILD)/synth_liberty.txt)) --remove-port scan_out \
+	  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL_FILES) \
+	  > $(2)/ref.log 2>&1 || { tail -n 30 $(2)/ref.log; exit 1; }
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, ports = re.subn(r",\s*scan_out\);", ");", text, count=1); \
+	  text, outputs = re.subn(r"\boutput (\[7:0\] scan_out;)", r"wire \1", text, count=1); \
+	  sys.exit("no scan_out port in " + sys.argv[1]) if ports + outputs != 2 else open(sys.argv[2], "w").write(text)' \
+	  $(1) $(2)/in/final.v
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(file < $(BUILD)/synth_liberty.txt),'$(lib)'))|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/equivalence/isic_final.yaml.in > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -E 'Verdict|diagnosis' $(2)/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "final equivalence: FAIL (exit $$status)"; exit 1; fi
+	echo "final equivalence: PASS"
+endef
+
+# Four-state run of a stitched netlist, with the cell models that the scan shift check built from Liberty in $(2)
+define run_four_state_netlist
+	mkdir -p $(BUILD)/four_state
+	test -s $(2)/cells.v || { echo "four-state: no cell models in $(2), run the scan shift check first"; exit 1; }
+	cd $(BUILD)/four_state && poppy sim -D STITCHED_NETLIST --top isic_xcheck_tb $(abspath $(1)) \
+	  $(abspath $(2)/cells.v $(wildcard $(2)/empty_*.v) $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)) \
+	  $(abspath tests/four_state/isic_xcheck_tb.sv) > four_state.log 2>&1; \
+	  status=$$?; grep -E 'XCHECK|unknown' four_state.log | head -n 10; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' four_state.log
+endef
