@@ -207,18 +207,29 @@ views-eco:
 	  ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
 	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
 
+# Views of the register-port ECO's build, on the same kit copy
+VIEWS_RESET_ECO_BUILD ?= build/isic_reset_eco
+
+.PHONY: views-reset-eco
+views-reset-eco:
+	$(MAKE) BUILD=$(VIEWS_RESET_ECO_BUILD) -o $(VIEWS_RESET_ECO_BUILD)/final.odb \
+	  ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
+	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
+
 # Pin order for the top, from the final DEF of BUILD, with its tables in the integration notes
 pin-order:
 	python3 scripts/pin_order.py $(BUILD)/final.def -o doc/isic_pin_order.csv --rst doc/integration.rst
 
-# Both builds from the sources to GDS and their views, then sign-off of both levels with the figures recorded, and
-# the project's own checks
+# The three builds from the sources to GDS and their views, then sign-off of the three levels with the figures
+# recorded, and the project's own checks
 signoff:
 	$(MAKE) gds views
 	$(MAKE) eco-gds views-eco
+	$(MAKE) reset-eco-gds views-reset-eco
 	@status=0; \
 	signoff run signoff/isic.toml --record || status=1; \
 	signoff run signoff/isic_eco.toml --record || status=1; \
+	signoff run signoff/isic_reset_eco.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	$(MAKE) slvt-share || status=1; \
@@ -230,16 +241,20 @@ signoff:
 	$(MAKE) timing-paths BUILD=$(ECO_BUILD) SPEF_DIR=build/signoff/isic_eco/parasitics || status=1; \
 	$(MAKE) power-by-unit || status=1; \
 	$(MAKE) power-by-unit BUILD=$(ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_eco || status=1; \
+	$(MAKE) reset-eco-checks || status=1; \
+	$(MAKE) timing-paths BUILD=$(RESET_ECO_BUILD) SPEF_DIR=build/signoff/isic_reset_eco/parasitics || status=1; \
+	$(MAKE) power-by-unit BUILD=$(RESET_ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_reset_eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
-# The release bars on both levels, after make signoff has built and recorded them. A release run compares its
+# The release bars on the three levels, after make signoff has built and recorded them. A release run compares its
 # figures with runs/signoff.csv, so it can't also record them.
 .PHONY: release
 release:
 	@status=0; \
 	signoff run signoff/isic.toml --release || status=1; \
 	signoff run signoff/isic_eco.toml --release || status=1; \
+	signoff run signoff/isic_reset_eco.toml --release || status=1; \
 	if [ $$status -ne 0 ]; then echo "make release: FAIL"; fi; \
 	exit $$status
 
@@ -358,4 +373,122 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key
 BANNED_DESIGNS ?= $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def
 check-banned: $(BANNED_DESIGNS)
 	python3 scripts/check_banned.py $(BANNED_DESIGNS)
+endif
+
+#### Register-port ECO (release 1.1)
+# The busy-level fix of the register port. Its RTL and testbench changes are patches that make applies to a copy of
+# rtl/ and tb/, the copy is synthesized with the frozen script, and the ECO moves the changed cones of the register
+# port into the kit-updated build's final database.
+
+RESET_ECO_BUILD ?= build/isic_reset_eco
+RESET_ECO_SOURCE = $(RESET_ECO_BUILD)/src
+RESET_ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+RESET_ECO_RTL := $(patsubst rtl/%,$(RESET_ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+.PHONY: reset-eco-source reset-eco-synth
+
+# A make call whose BUILD is the new build (its synthesis and views) sees only the generic rules.
+ifneq ($(abspath $(RESET_ECO_BUILD)),$(abspath $(BUILD)))
+reset-eco-source: $(RESET_ECO_SOURCE)/patched.done
+reset-eco-synth: $(RESET_ECO_BUILD)/synth.v
+
+$(RESET_ECO_SOURCE).key: FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value patch_sources))
+	@{ patch --version | head -n 1; sha256sum $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/*.sh) $(RESET_ECO_PATCHES) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The patches apply in name order, each with no offset or fuzz.
+define patch_sources
+	rm -rf $(RESET_ECO_SOURCE)
+	mkdir -p $(RESET_ECO_SOURCE)
+	cp -r rtl tb $(RESET_ECO_SOURCE)/
+	for file in $(RESET_ECO_PATCHES); do \
+	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $(RESET_ECO_SOURCE) < $$file || exit 1; \
+	done
+endef
+
+$(RESET_ECO_SOURCE)/patched.done: $(RESET_ECO_SOURCE).key
+	$(patch_sources)
+	cp $< $@
+
+$(RESET_ECO_BUILD)/synth.v: $(RESET_ECO_SOURCE)/patched.done FORCE
+	$(MAKE) BUILD=$(RESET_ECO_BUILD) RTL_FILES="$(RESET_ECO_RTL)" synth
+
+# The ECO stage
+# The changed cones come from comparing the patched synthesis with the frozen one, in the register port only.
+.PHONY: reset-eco reset-eco-gds
+reset-eco: $(RESET_ECO_BUILD)/final.odb
+reset-eco-gds: $(RESET_ECO_BUILD)/final.gds
+
+RESET_ECO_START = $(ECO_BUILD)/final.odb
+RESET_ECO_INPUTS = $(RESET_ECO_START) $(RESET_ECO_BUILD)/synth.v $(FROZEN_BUILD)/synth.v $(KIT_ECO)/kit_update.txt \
+  $(LAYOUT_COMMON) flow/reset_eco.tcl scripts/eco_cones.py
+RESET_ECO_RESULTS = $(RESET_ECO_BUILD)/final.odb $(RESET_ECO_BUILD)/final.def $(RESET_ECO_BUILD)/final.v
+
+define find_cones
+	python3 scripts/eco_cones.py --old $(FROZEN_BUILD)/synth.v --new $(RESET_ECO_BUILD)/synth.v \
+	  --liberty $(RESET_ECO_BUILD)/synth_liberty.txt --scope u_reg_port. --out $(RESET_ECO_BUILD)/reg_port_cones.tcl
+endef
+
+$(RESET_ECO_BUILD)/reset_eco.key: $(RESET_ECO_START) $(RESET_ECO_BUILD)/synth.v $(FROZEN_BUILD)/synth.v $(KIT_ECO)/kit_update.txt FORCE
+	$(call layout_key,$(RESET_ECO_INPUTS),$(value find_cones) $(value run_layout))
+
+$(RESET_ECO_RESULTS): private BUILD = $(RESET_ECO_BUILD)
+$(RESET_ECO_RESULTS): export ISIC_START_DB = $(abspath $(RESET_ECO_START))
+$(RESET_ECO_RESULTS): export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
+$(RESET_ECO_RESULTS) &: $(RESET_ECO_BUILD)/reset_eco.key
+	$(find_cones)
+	$(call run_layout,flow/reset_eco.tcl,reset_eco)
+	grep -E '^(cells_|nets_|route_|antenna_|empty_|unpowered_|start |repaired |limits )' $(RESET_ECO_BUILD)/reports/reset_eco_update.txt
+
+# Equivalence of the ECO's netlist with the patched RTL, and of the patched synthesis with it
+.PHONY: reset-eco-equivalence
+reset-eco-equivalence: $(RESET_ECO_BUILD)/final_equivalence.pass
+	$(MAKE) BUILD=$(RESET_ECO_BUILD) RTL_FILES="$(RESET_ECO_RTL)" equivalence
+
+$(RESET_ECO_BUILD)/final_equivalence.key: $(RESET_ECO_BUILD)/final.v FORCE
+	$(call content_key,$(RESET_ECO_BUILD)/final.v $(RESET_ECO_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
+
+$(RESET_ECO_BUILD)/final_equivalence.pass: private BUILD = $(RESET_ECO_BUILD)
+$(RESET_ECO_BUILD)/final_equivalence.pass: private RTL_FILES = $(RESET_ECO_RTL)
+$(RESET_ECO_BUILD)/final_equivalence.pass: $(RESET_ECO_BUILD)/final_equivalence.key
+	@rm -f $@
+	$(call run_final_equivalence,$(RESET_ECO_BUILD)/final.v,$(shell mkdir -p $(RESET_ECO_BUILD) && readlink -f $(RESET_ECO_BUILD))/final_equivalence)
+	cp $< $@
+
+# Own checks of the new build: floorplan and chains on its final DEF, scan shift and the four-state run on its
+# final netlist, and banned cells in its synthesis and layout
+.PHONY: reset-eco-checks reset-eco-floorplan reset-eco-scan reset-eco-four-state reset-eco-banned
+reset-eco-checks:
+	@status=0; \
+	$(MAKE) reset-eco-floorplan || status=1; \
+	$(MAKE) reset-eco-scan || status=1; \
+	$(MAKE) reset-eco-four-state || status=1; \
+	$(MAKE) reset-eco-banned || status=1; \
+	$(MAKE) reset-eco-equivalence || status=1; \
+	exit $$status
+
+reset-eco-floorplan: $(RESET_ECO_BUILD)/final.def
+	CHECK_DEF=$(RESET_ECO_BUILD)/final.def CHECK_NETLIST=$(RESET_ECO_BUILD)/synth.v ISIC_BUILD_DIR=$(abspath $(RESET_ECO_BUILD)) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(RESET_ECO_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(RESET_ECO_BUILD)/logs/check_floorplan.log; exit $$status
+
+reset-eco-scan: $(RESET_ECO_BUILD)/final.v
+	SCAN_WORK=$(RESET_ECO_BUILD)/scan bash scripts/scan_shift.sh --netlist $(RESET_ECO_BUILD)/final.v
+
+reset-eco-four-state: private BUILD = $(RESET_ECO_BUILD)
+reset-eco-four-state: $(RESET_ECO_BUILD)/final.v
+	$(call run_four_state_netlist,$(RESET_ECO_BUILD)/final.v,$(RESET_ECO_BUILD)/scan)
+
+reset-eco-banned: $(RESET_ECO_BUILD)/final.v $(RESET_ECO_BUILD)/final.def
+	python3 scripts/check_banned.py $(RESET_ECO_BUILD)/synth.v $(RESET_ECO_BUILD)/final.v $(RESET_ECO_BUILD)/final.def
+
+$(RESET_ECO_BUILD)/gds.key: $(RESET_ECO_BUILD)/final.def FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value stream_gds))
+	@{ klayout -v; sha256sum $(RESET_ECO_BUILD)/reset_eco.key scripts/gds_merge.py $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESET_ECO_BUILD)/final.gds: private BUILD = $(RESET_ECO_BUILD)
+$(RESET_ECO_BUILD)/final.gds: $(RESET_ECO_BUILD)/gds.key
+	$(stream_gds)
 endif

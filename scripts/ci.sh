@@ -39,6 +39,10 @@ step four_state make four-state
 step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
 step known_misses bash tb/run_bench.sh
 
+# function of release 1.1, on the patched copy of the RTL and testbench
+step reset_eco_source make reset-eco-source
+step reset_eco_function signoff run signoff/isic_reset_eco.toml -j "$threads" --only lock,design,bench --out "$out/reset_eco_function"
+
 # flow through placement
 step place make place THREADS="$threads"
 step check_placed make check-placed

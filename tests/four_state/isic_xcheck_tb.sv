@@ -49,9 +49,16 @@ module isic_xcheck_tb;
   isic dut (.*);
 
   // control outputs
+  // In a stitched netlist scan_out is the last flop of each chain, which holds data, so only the RTL's tied-low
+  // scan_out is checked.
+`ifdef STITCHED_NETLIST
+  logic [5:0] control;
+  assign control = {s_smp_tready, s_tap_tready, s_dec_first_tready, s_dec_final_tready, m_tone_tvalid, reg_ack};
+`else
   logic [13:0] control;
   assign control = {s_smp_tready, s_tap_tready, s_dec_first_tready, s_dec_final_tready,
                     m_tone_tvalid, reg_ack, scan_out};
+`endif
 
   int errors = 0;
   bit checking = 1'b0;
