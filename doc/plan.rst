@@ -834,10 +834,29 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
      - The register map, reserved bits, byte addresses, the twiddle load, RW1C of FLAGS, CONTROL[0] = 0 and a missing
        tap set.
 
-One more run, reset_reg_commit, is kept outside the twelve because it fails on the design. It is the reset_reg run with
-a read in the first cycle after the register-port reset that meets the twiddle commit, and that read is answered by
-the commit's acknowledge (interface specification, section "Known limitations"). ``tb/misses.txt`` lists it with the
-line that it prints, and ``tb/run_bench.sh``, which CI runs, fails if the run passes or fails in another way.
+One more run, reset_reg_commit, is kept outside the twelve because it fails on the design of the two 1.0.1 builds. It
+is the reset_reg run with a read in the first cycle after the register-port reset that meets the twiddle commit, and
+that read is answered by the commit's acknowledge (interface specification, section "Known limitations").
+``tb/misses.txt`` lists it with the line that it prints, and ``tb/run_bench.sh``, which CI runs, fails if the run
+passes or fails in another way.
+
+Release 1.1 tests the busy level in the patched copy of the testbench (``eco/reset_reg_tests.patch``), which keeps the
+twelve runs. reset_reg_commit and its line in ``tb/misses.txt`` are dropped there, and reset_reg goes on, after its
+first part, with a sweep of twiddle commits that meet resets. The core is restarted and the first-pass packet is fed
+in bursts from a stopped stream. During a burst kept inside one window of frame beats 256j+1 to 256j+255 (j = 3 to 14)
+the engine reads the twiddle table at every beat, so a TWIDDLE_DATA commit raised with the burst waits until the burst
+ends. Bursts of 32, 96, 160 and 240 beats hold a commit for 13, 29, 44 and 64 ``reg_clk`` edges. For each burst,
+``reg_rst_n`` is asserted just before every edge from the request up to the end of the wait plus two, for the
+minimum length, and the first access is raised in the cycle in which ``reg_rst_n`` rises. It is in turn a read of
+TWIDDLE_ADDR, which must show that the abandoned commit took effect once and must carry its own data, and a
+TWIDDLE_DATA write, after which TWIDDLE_ADDR must have advanced exactly once for each half. In 91 of the 158 trials the
+port reopens while the commit still waits. Five more trials apply both resets during a 240-beat wait and release them
+together, four apply a core reset while the busy level is high, and twelve draw the kind, burst, offset, reset length
+(8 to 24 edges), register contents and clock phase at random. Each trial rewrites its own twiddle words with their own
+values, so a word committed twice or with the wrong half shows in the tones checked at the end of the run. On the
+released RTL the sweep fails at its first trial in which the port reopens during the wait, and it also catches
+hand-made mutants that remove the busy term, test the acknowledge in its place, never set the busy level, never clear
+it, or leave it without a reset.
 
 Mutant draws
 ~~~~~~~~~~~~
