@@ -60,6 +60,16 @@ proc extracted_timing {step} {
   }
   dict set ::timing $step limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
+  foreach corner {slow fast} {
+    set slew_report $::report_dir/reset_eco_$step.$corner.slew.rpt
+    report_check_types -max_slew -corner $corner > $slew_report
+    set file [open $slew_report]
+    if {![regexp {(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} [read $file] -> pin slew_slack]} {
+      error "no worst slew in $slew_report"
+    }
+    close $file
+    dict set ::timing $step slew_$corner [list $pin $slew_slack]
+  }
 }
 extracted_timing start
 
@@ -428,7 +438,25 @@ foreach step {start repaired} {
   lassign [dict get $timing $step limits] slew capacitance fanout
   puts $report "limits $step slew $slew capacitance $capacitance fanout $fanout"
 }
+foreach step {start repaired} {
+  foreach corner {slow fast} {
+    lassign [dict get $timing $step slew_$corner] pin slew_slack
+    puts $report [format "slew %-8s %-6s worst slack %.1f at %s" $step $corner $slew_slack $pin]
+  }
+}
 close $report
+
+# Paths of the new logic at both corners
+set new_pins {}
+foreach name [concat $eco_changed_registers [lmap flop $new_registers { $flop getName }]] {
+  lappend new_pins [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
+}
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -to $new_pins -group_path_count 5 -digits 1 \
+    > $report_dir/reset_eco.paths.$corner.setup.rpt
+  report_checks -path_delay min -corner $corner -to $new_pins -group_path_count 5 -digits 1 \
+    > $report_dir/reset_eco.paths.$corner.hold.rpt
+}
 puts [read [set file [open $report_dir/reset_eco_update.txt]]][close $file]
 
 # Results
