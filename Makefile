@@ -109,9 +109,14 @@ check-floorplan: $(BUILD)/place.def
 
 picture: $(BUILD)/place.png
 
+# $(1) is the DEF and $(2) the picture.
+define draw_picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) LAYOUT_PNG=$(2) ISIC_BUILD_DIR=$(abspath $(dir $(1))) \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(dir $(1))logs/picture.log 2>&1 || { tail -n 20 $(dir $(1))logs/picture.log; exit 1; }
+endef
+
 $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ ISIC_BUILD_DIR=$(abspath $(BUILD)) \
-	  openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+	$(call draw_picture,$<,$@)
 
 early: $(BUILD)/place.def
 	signoff run signoff/isic.toml --early $(BUILD)/place.def
@@ -482,6 +487,11 @@ reset-eco-four-state: $(RESET_ECO_BUILD)/final.v
 
 reset-eco-banned: $(RESET_ECO_BUILD)/final.v $(RESET_ECO_BUILD)/final.def
 	python3 scripts/check_banned.py $(RESET_ECO_BUILD)/synth.v $(RESET_ECO_BUILD)/final.v $(RESET_ECO_BUILD)/final.def
+
+# The new build's picture. Its folder holds no frozen stages, so the picture rule of a BUILD must not be used there.
+.PHONY: reset-eco-picture
+reset-eco-picture: $(RESET_ECO_BUILD)/final.def scripts/layout_picture.tcl
+	$(call draw_picture,$<,$(RESET_ECO_BUILD)/final.png)
 
 $(RESET_ECO_BUILD)/gds.key: $(RESET_ECO_BUILD)/final.def FORCE
 	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value stream_gds))
