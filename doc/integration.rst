@@ -22,9 +22,11 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register-port front end. Either can be asserted asynchronously and
 released at any time, because both edges are synchronized inside the block. Each reset must stay low for its minimum
-length (see the specification, section "Clocks and resets") with its clock running. The two resets are independent. The
-outcome of a reset of either domain alone, and of an access that meets one, is given in the interface specification,
-section "Resets".
+length (see the specification, section "Clocks and resets") with its clock running. The two resets are independent,
+with one rule: whenever they overlap, power-up included, ``rst_n`` must be released no earlier than ``reg_rst_n``.
+Released the other way round, the core can take a register request from before the register-port reset, with address
+and data that this reset is clearing. The rule holds for all three builds. The outcome of a reset of either domain
+alone, and of an access that meets one, is given in the interface specification, section "Resets".
 
 After a core reset the top must:
 
@@ -127,21 +129,21 @@ bumps is the chip's share. A chip whose bumps land elsewhere over the block must
 Power budget
 ~~~~~~~~~~~~
 
-Sign-off computes power at the typical corner (TT, 0.7 V, 25 C) over the whole sustained-workload run of the
-testbench (147 us at 800 MHz, six symbols with every input offered ahead of need), with the activity of a simulation
-without cell delays, so glitch power is left out. On the frozen build of run r10 it gives 81.1 mW, and 81.3 mW on the
-ECO build. Of this, 19.6 mW are the standard cells. The remaining 61.5 mW are the 18 macros, in two parts that are
-both estimates. The first is the power of the SRAMs' own Liberty views, which are typical only and not characterized
-for this block (37.5 mW). The second is the macro power that the specification sets for the IR-drop analysis,
-2.5 mW for each 256x256 macro and 1.0 mW for each other macro (24.0 mW), which sign-off adds on top of each macro's own
-figure.
+Sign-off computes power at the typical corner (TT, 0.7 V, 25 C) over the whole sustained-workload run of the testbench
+(147 us at 800 MHz, six symbols with every input offered ahead of need), with the activity of a simulation without
+cell delays, so glitch power is left out. In run r11 it gives 81.25 mW on release 1.1, the build for tape-out, as on
+the kit-updated build, and 81.07 mW on the frozen build. Of the release 1.1 figure, 19.8 mW are the standard cells.
+The remaining 61.5 mW are the 18 macros, in two parts that are both estimates. The first is the power of the SRAMs'
+own Liberty views, which are typical only and not characterized for this block (37.5 mW). The second is the macro
+power that the specification sets for the IR-drop analysis, 2.5 mW for each 256x256 macro and 1.0 mW for each other
+macro (24.0 mW), which sign-off adds on top of each macro's own figure.
 
-By unit, the macros are counted with the unit that holds them, and repair buffers and the logic of synthesis with the
-unit that their outputs feed. The transform engine includes its input select (``u_engine_feed``), and registers and
-ports include the register bank and port, the reset synchronizers and the framing of the four input streams. Clock
-gates count with their unit.
+The tables below are those of release 1.1. By unit, the macros are counted with the unit that holds them, and repair
+buffers and the logic of synthesis with the unit that their outputs feed. The transform engine includes its input
+select (``u_engine_feed``), and registers and ports include the register bank and port, the reset synchronizers and
+the framing of the four input streams. Clock gates count with their unit.
 
-.. Made by scripts/power_by_unit.py from the sign-off power check of run r10 (build/signoff/isic).
+.. Made by scripts/power_by_unit.py from the sign-off power check of release 1.1 in run r11 (build/signoff/isic_reset_eco).
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +151,17 @@ gates count with their unit.
    * - Kind
      - mW
    * - Sequential cells
-     - 10.54
+     - 10.56
    * - Combinational cells
-     - 4.97
+     - 5.06
    * - Clock network
-     - 4.10
+     - 4.17
    * - Macros, Liberty power of the typical views (estimate)
      - 37.46
    * - Macros, the specification's macro power (estimate)
      - 24.00
    * - Total
-     - 81.07
+     - 81.25
    * - of which leakage
      - 2.34
 
@@ -172,20 +174,20 @@ gates count with their unit.
      - Macros, specification (mW)
      - Total (mW)
    * - Transform engine
-     - 8.04
-     - 23.71
+     - 8.12
+     - 23.72
      - 12.00
-     - 43.75
+     - 43.84
    * - Sample buffer
      - 2.60
      - 9.17
      - 10.00
-     - 21.77
+     - 21.78
    * - Convolver
-     - 2.53
+     - 2.54
      - 4.57
      - 2.00
-     - 9.10
+     - 9.11
    * - Tone output
      - 1.68
      - 0.00
@@ -202,29 +204,30 @@ gates count with their unit.
      - 0.00
      - 0.57
    * - Clock tree (clkbuf_*, clkload*, macro_clock_buffer_*)
-     - 4.10
+     - 4.16
      - 0.00
      - 0.00
-     - 4.10
+     - 4.16
    * - Other (scan enable tree, cells reaching no unit)
      - 0.00
      - 0.00
      - 0.00
      - 0.00
    * - Total
-     - 19.61
+     - 19.79
      - 37.46
      - 24.00
-     - 81.07
+     - 81.25
 
-A chip's power budget should take the full sign-off total, 81.1 mW for the frozen build and 81.3 mW for the ECO build,
-at the typical corner and per block (four blocks per modem). Both macro parts are kept, because neither can be shown
-to be too high until real SRAM views exist: the Liberty figure is the only power view of the macros, and the
-specification's figure is what the power grid was sized for. The leakage in that total (2.3 mW, almost all in the
-macros) is the typical corner's. Sign-off does not compute power at the slow or fast corner, so a budget at a hot
-corner must scale the leakage from the kit's own data. ``make power-by-unit`` writes both tables from a finished
-sign-off run (``scripts/power_by_unit.py``), and the ECO build's come from
-``make power-by-unit BUILD=build/isic_eco SIGNOFF_RUN=build/signoff/isic_eco``.
+A chip's power budget should take the full sign-off total, 81.3 mW for release 1.1 and the kit-updated build and 81.1
+mW for the frozen build, at the typical corner and per block (four blocks per modem). Both macro parts are kept,
+because neither can be shown to be too high until real SRAM views exist: the Liberty figure is the only power view of
+the macros, and the specification's figure is what the power grid was sized for. The leakage in that total (2.3 mW,
+almost all in the macros) is the typical corner's. Sign-off does not compute power at the slow or fast corner, so a
+budget at a hot corner must scale the leakage from the kit's own data. ``make power-by-unit`` writes both tables from
+a finished sign-off run (``scripts/power_by_unit.py``), and those of the other builds come from ``make power-by-unit
+BUILD=build/isic_reset_eco SIGNOFF_RUN=build/signoff/isic_reset_eco`` (the tables above) and ``make power-by-unit
+BUILD=build/isic_eco SIGNOFF_RUN=build/signoff/isic_eco``.
 
 Pins
 ----
@@ -328,64 +331,114 @@ Pins               Layer  Count    First     Last
 
 .. End of the generated pin tables.
 
-The two builds
---------------
+The three builds
+----------------
 
-The frozen build is the design of the RTL freeze on the installed kit. The ECO build (``isic_eco``) is the same routed
-database after the late kit update, which bans the smallest drive of each four-input AOI and OAI and of XOR2 and XNOR2
-in every Vt and raises wire capacitance 12% on M1 to M3 and 6% on M4 to M7. The frozen build holds no banned cell, so
-the ECO replaced none. At the new capacitance it added 460 hold buffers and resized 59 cells, and one of those
-(the buffer of ``reg_wdata[0]``) moved by one site. Outline, pins, pin order, macros and the M8 and M9 mesh are the
-same in both, and so are the RTL and the function. The top uses the ECO build with the updated kit and the frozen
-build with the installed one.
+The frozen build is the design of the RTL freeze on the installed kit. The kit-updated build (``isic_eco``) is the
+same routed database after the late kit update, which bans the smallest drive of each four-input AOI and OAI and of
+XOR2 and XNOR2 in every Vt and raises wire capacitance 12% on M1 to M3 and 6% on M4 to M7. The frozen build holds no
+banned cell, so that ECO replaced none. At the new capacitance it added 460 hold buffers and resized 59 cells, and one
+of those (the buffer of ``reg_wdata[0]``) moved by one site.
 
-The figures below are from the sign-off runs of run r10 (release 1.0.1), each build at its own kit:
+Release 1.1 (``isic_reset_eco``) is the build for tape-out. It is the kit-updated build's routed database after a
+functional ECO of the register port (specification, section "Register-port ECO"). The core side now drives a busy
+level, and a request after a register-port reset waits until an access still in flight has finished, which removes
+the design miss of the two earlier builds (interface specification, section "Known limitations"). Ordinary accesses
+keep their latency, and the ports, registers and streams behave as before. The top uses it with the updated kit.
+
+The ECO added three flops, ``u_reg_port.core_busy`` (clk) and the two stages of ``u_reg_port.u_busy_sync``
+(reg_clk), and 22 gates of the new next-state logic, and removed four gates that the old logic left without a load.
+The new cells stand in free sites between x = 218 and 222 um and y = 135.8 and 137.7 um, next to the register port
+below the north edge. Every other cell keeps its place and size, and the outline, pins, pin order, macros and the M8
+and M9 mesh are those of the kit-updated build. The new cells were placed in the base layers, so this is not a
+metal-only ECO, and it could not have been one, because the base has no spare cells. A chip that has already taken
+masks of the kit-updated build needs new base masks for release 1.1.
+
+The new flops join the scan chains, which changes two chain lengths. The tester's patterns must use these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 28 28 28
+
+   * - Chain
+     - Frozen and kit-updated builds
+     - Release 1.1
+     - Output of release 1.1
+   * - 0, 1, 2, 4, 5
+     - 1,590 flops
+     - 1,590 flops
+     - as shifted in
+   * - 3
+     - 1,590 flops
+     - 1,591 flops (``core_busy`` added)
+     - inverted
+   * - 6
+     - 1,591 flops
+     - 1,591 flops
+     - inverted
+   * - 7 (reg_clk)
+     - 83 flops
+     - 85 flops (both synchronizer stages added, first stage ahead of the second)
+     - inverted
+
+The figures below come from the sign-off runs of run r11 (release 1.1), each build at its own kit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Figure
      - Frozen build
-     - ECO build
+     - Kit-updated build
+     - Release 1.1
    * - Setup slack, slow corner
      - +29.3 ps
+     - +24.0 ps
      - +24.0 ps
    * - Hold slack, fast and slow corner
      - +10.3 ps, +32.4 ps
      - +12.4 ps, +33.4 ps
+     - +12.5 ps, +33.4 ps
    * - Clock latency at the slow corner (sign-off's clock_latency_ns)
      - 264 ps
+     - 268 ps
      - 268 ps
    * - Clock skew among the registers (sign-off's clock_skew_ns)
      - 28 ps
      - 29 ps
+     - 29 ps
    * - Clock-pin slew at the typical corner, worst
      - 30.1 ps
      - 30.7 ps
+     - 30.7 ps
    * - Static IR drop, worst rail
+     - 2.23%
      - 2.23%
      - 2.23%
    * - Power on the sustained workload, typical corner, both macro estimates (section "Power budget")
      - 81.1 mW
      - 81.3 mW
+     - 81.3 mW
    * - Placed cells, without taps, macros and fill
      - 63,806
      - 64,266
+     - 64,287
    * - Wire capacitance, slow corner
      - 100.2 pF
      - 108.3 pF
+     - 108.3 pF
 
 The SRAM macros have typical timing views only, so every figure on a path through a macro, and the macros' share of
-power and IR drop, is an estimate. The timing models of both builds rest on the same views.
+power and IR drop, is an estimate. The timing models of all three builds rest on the same views.
 
 Hand-off views
 --------------
 
-Both builds are handed off, the frozen one and the one after the kit update (``isic_eco``). Each has the same outline,
-pins, macro placement and power grid. ``make gds`` writes a build's GDS into its build folder and ``make views`` the
-other views into its ``views`` folder, and ``make views-eco`` makes those of the ECO build. For each build the top
-receives:
+Three builds are handed off: the frozen one, the kit-updated one (``isic_eco``) and release 1.1
+(``isic_reset_eco``), which is the one for tape-out. Each has the same outline, pins, pin order, macro placement and
+power grid. ``make gds`` writes a build's GDS into its build folder and ``make views`` the other views into its
+``views`` folder, ``make views-eco`` makes those of the kit-updated build, and ``make reset-eco-gds`` and
+``make views-reset-eco`` those of release 1.1. For each build the top receives:
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +488,6 @@ as it was signed off. The timing models were written from constraints without it
 would be folded into every arc of the model (about 25 ps on ASAP7) and the top would read hold that much too
 optimistic. The top must not write models from these files as they are.
 
-The kit update raises wire capacitance 12% on M1 to M3 and 6% on M4 to M7. The ECO build's timing models and SPEF
-are written with the updated kit's cell Liberty, extraction rules and layer RC, so the top uses them with that build
-only.
+The kit update raises wire capacitance 12% on M1 to M3 and 6% on M4 to M7. The timing models and SPEF of the
+kit-updated build and of release 1.1 are written with the updated kit's cell Liberty, extraction rules and layer RC, so
+the top uses them with those builds only. Release 1.1's pin order file is the same as the other two builds'.

@@ -523,8 +523,8 @@ This section holds for release 1.1 (build ``isic_reset_eco``) only. The acknowle
 level, because ``core_busy`` rises at least one ``clk`` cycle before the acknowledge can, and both fall at the same
 ``clk`` edge, on a completed handshake or on a core reset. The crossings are bounded to one ``clk`` period (1.25 ns),
 so the two arrive at their synchronizers less than one ``reg_clk`` period apart. Suppose the register side takes a
-request at ``reg_clk`` edge X, where it sees the synchronized busy level low. The busy level's first stage sampled it low at
-edge X-2, so the acknowledge had fallen by then too, less than 1.25 ns apart, and the acknowledge's first stage
+request at ``reg_clk`` edge X, where it sees the synchronized busy level low. The busy level's first stage sampled it
+low at edge X-2, so the acknowledge had fallen by then too, less than 1.25 ns apart, and the acknowledge's first stage
 samples it low at edge X-1 with at least 3.75 ns to spare. The register side looks at the acknowledge first at edge
 X+1, where its second stage holds that sample. The acknowledge rises again only after the core side has taken the new
 request, so a stale acknowledge can never answer it.
@@ -590,10 +590,10 @@ Known limitations
   packet that it starts, or reset the core when it cannot.
 * In the two earlier builds (``isic`` and ``isic_eco``, release 1.0.1) a register-port reset that ends while a
   TWIDDLE_DATA commit still waits for the engine breaks the rule of "Register-port reset alone" that a new request
-  waits until the core side is idle. Release 1.1 (``isic_reset_eco``) fixes it with the busy level above. The register side checks only
-  that the last acknowledge has fallen, so a request raised right after such a reset is passed on, answered by the
-  commit's acknowledge with its read data, and never performed. A commit waits only while a transform reads the
-  table, that is when the table is written during stream traffic, which a correct load already avoids. After a
-  register-port reset during a twiddle load with traffic running, the host must wait 100 ``reg_clk`` cycles before
+  waits until the core side is idle. Release 1.1 (``isic_reset_eco``) fixes it with the busy level above. The register
+  side checks only that the last acknowledge has fallen, so a request raised right after such a reset is passed on,
+  answered by the commit's acknowledge with its read data, and never performed. A commit waits only while a transform
+  reads the table, that is when the table is written during stream traffic, which a correct load already avoids. After
+  a register-port reset during a twiddle load with traffic running, the host must wait 100 ``reg_clk`` cycles before
   the next access. For the earlier builds the testbench run reset_reg_commit shows the miss and is listed in
   tb/misses.txt, outside the sign-off runs.

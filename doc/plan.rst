@@ -490,17 +490,18 @@ logic. Every clock gate is opened by ``rst`` as well as by its enable, so the sy
 gate that was closed when the reset arrived. On release the logic leaves reset first and ``ifc_enable`` rises one cycle
 later. The clocks must run throughout a reset.
 
-The minimum length of each reset is eight cycles of its own clock, with that clock running: ``rst_n`` low for at
-least 8 ``clk`` cycles (10 ns) and ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles (40 ns). The sequence needs one
-cycle to sample the input, two in the synchronizer, one for ``ifc_enable`` to fall before ``rst`` rises, and two
-``rst`` edges (``rst`` rises at the first and opens the clock gates, whose latches are transparent while the clock is
-low, and the second, with ``rst`` still high, reaches the flops behind them), so eight leaves two cycles of margin. A
-pulse shorter than the minimum still gives ``rst`` for one whole cycle, which spans both edges. Every valid bit and pointer of the pipelines is reset in one edge, and the data registers without reset are
-never used without a valid bit, so no pipeline depth adds to the length. A request that the synchronizer has seen always
-runs the whole sequence, however short it was. The register-port crossing adds nothing to the length of ``reg_rst_n``,
-because after that reset a request is passed to the core only once the core side of the handshake is idle. Only
-release 1.1 keeps that rule in every case (section "Register-port ECO"). The two earlier builds break it when the reset
-ends while a twiddle commit waits.
+The minimum length of each reset is eight cycles of its own clock, with that clock running: ``rst_n`` low for at least
+8 ``clk`` cycles (10 ns) and ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles (40 ns). The sequence needs one cycle
+to sample the input, two in the synchronizer, one for ``ifc_enable`` to fall before ``rst`` rises, and two ``rst``
+edges (``rst`` rises at the first and opens the clock gates, whose latches are transparent while the clock is low, and
+the second, with ``rst`` still high, reaches the flops behind them), so eight leaves two cycles of margin. A pulse
+shorter than the minimum still gives ``rst`` for one whole cycle, which spans both edges. Every valid bit and pointer
+of the pipelines is reset in one edge, and the data registers without reset are never used without a valid bit, so no
+pipeline depth adds to the length. A request that the synchronizer has seen always runs the whole sequence, however
+short it was. The register-port crossing adds nothing to the length of ``reg_rst_n``, because after that reset a
+request is passed to the core only once the core side of the handshake is idle. Only release 1.1 keeps that rule in
+every case (section "Register-port ECO"). The two earlier builds break it when the reset ends while a twiddle commit
+waits.
 
 What each reset does at the ports is specified in the interface specification, section "Resets".
 
@@ -900,6 +901,46 @@ The figures are those of run r10, with the present testbench.
        (exact loop length), 94 (the FFT-started flag of sample slot 1 inverted) by the loop run (exact loop length
        of uncorrected symbols), 105 by the deadline run (lost first-pass packet) and 107 by the backpressure run
        (first-pass packets taken while tones are held).
+
+On the patched copy of release 1.1 (level ``isic_reset_eco``) the same five draws were run, each with its own output
+folder, on the RTL and testbench of commit c42560e (run r11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Draw
+     - All, of 30 (bar 26)
+     - Control, of 20 (bar 14)
+     - Survivors and how each was settled
+   * - default
+     - 26
+     - 20
+     - 9, 17, 24, 29, the same mutants as in the draw above, argued equivalent below.
+   * - seed 1
+     - 26
+     - 20
+     - 1, 13, 16, 29, as above.
+   * - seed 2
+     - 26
+     - 16
+     - 6, 15, 16, 29, 97, 102, 103, 105, as above.
+   * - seed 3
+     - 27
+     - 19
+     - 11, 19, 29, 109, as above.
+   * - seed 4
+     - 27
+     - 20
+     - 8, 22, 25, as above.
+
+Each draw picked the same survivors as on the released RTL. No draw
+placed a mutant in the new logic (``core_busy``, ``u_busy_sync`` or the idle test), so none survived there. Of the 13
+mutants that the draws placed elsewhere in ``isic_reg_port``, 12 are caught, by reset_reg or reset_both, and sign-off
+itself finds the last equivalent (seed 3, 15, the reset value of ``access_we`` inverted). The new logic is covered by
+the hand-made mutants of the reset_reg sweep above instead: the busy term removed, the acknowledge tested in its
+place, the busy level never set, never cleared or without a reset. Each fails reset_reg, and the last two also fail
+other runs.
 
 The default draw and the draws of seeds 1 and 2 reach the bar over all modules with no margin, because four of the
 survivors of each are argued equivalent below; no further test can catch them. Mutant 94 of seed 4 makes the flag toggle

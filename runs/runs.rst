@@ -120,7 +120,18 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 63,806 (frozen), 64,266 (ECO)
      - 9,853 (frozen), 9,888 (ECO)
+   * - r11
+     - 24d7585, release 1.1, clean make signoff and make release
+     - three builds to GDS, views, register-port ECO on the kit-updated database, SIGNOFF PASS at isic, isic_eco and
+       isic_reset_eco
+     - +19.6 (frozen), +16.6 (kit-updated), +16.6 (release 1.1, at the new capacitance)
+     - 0
+     - +10.4 (frozen), +12.3 (kit-updated), +12.3 (release 1.1)
+     - 3 gcell edges over the adjusted capacity (frozen build), none short of tracks
+     - 0
+     - 63,806 (frozen), 64,266 (kit-updated), 64,287 (release 1.1)
+     - 9,853 (frozen), 9,888 (kit-updated), 9,891 (release 1.1)
 
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
-:doc:`r09_release_bars`, :doc:`r10_release_1_0_1`.
+:doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`.

@@ -35,3 +35,21 @@ isic_eco,symbol_cycle_margin,97
 isic_eco,synth_cells,54605
 isic_eco,timed_endpoints,48897
 isic_eco,wire_length_um,619473
+isic_reset_eco,bench_loop_cycles,16310
+isic_reset_eco,bench_macs,2
+isic_reset_eco,bench_symbol_cycles,16287
+isic_reset_eco,cell_area_um2,9665.23
+isic_reset_eco,core_area_um2,49760
+isic_reset_eco,decision_loop_margin,686
+isic_reset_eco,die_area_um2,51823.2
+isic_reset_eco,excepted_endpoints,296
+isic_reset_eco,exceptions,8
+isic_reset_eco,hold_slack_ns,0.012547
+isic_reset_eco,max_delays_ns,1.25
+isic_reset_eco,period_ns,1.25
+isic_reset_eco,power_mw,81.2526
+isic_reset_eco,setup_slack_ns,0.024036
+isic_reset_eco,symbol_cycle_margin,97
+isic_reset_eco,synth_cells,54786
+isic_reset_eco,timed_endpoints,48909
+isic_reset_eco,wire_length_um,619701
