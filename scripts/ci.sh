@@ -39,8 +39,8 @@ step four_state make four-state
 step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
 step known_misses bash tb/run_bench.sh
 
-# function of release 1.1, on the patched copy of the RTL and testbench
-step reset_eco_source make reset-eco-source
+# function of release 1.1, on the patched copy of the RTL and testbench, with the updated kit its corners read
+step reset_eco_source make reset-eco-source kit-eco
 step reset_eco_function signoff run signoff/isic_reset_eco.toml -j "$threads" --only lock,design,bench --out "$out/reset_eco_function"
 
 # flow through placement
