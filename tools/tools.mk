@@ -14,6 +14,17 @@ define run_synthesis
 	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(BUILD)/synth.log || true
 endef
 
+# Synthesis of the 900 MHz grade: its source copy, with its constraints, the kit copy's cell Liberty and the kit
+# copy's wire values
+define run_grade_synthesis
+	mkdir -p $(GRADE_BUILD)
+	ISIC_SDC=$(abspath constraints/isic_900/isic_func.sdc) ISIC_KIT_LIB_DIR=$(abspath $(KIT_ECO)/lib) \
+	ISIC_KIT_LAYER_RC=$(abspath $(KIT_ECO)/setRC.tcl) \
+	gatesyn --run-record $(GRADE_BUILD)/synth.run.json tools/synth_grade.tcl $(GRADE_BUILD) $(THREADS) $(GRADE_RTL) \
+	  > $(GRADE_BUILD)/synth.log 2>&1 || { tail -n 30 $(GRADE_BUILD)/synth.log; exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(GRADE_BUILD)/synth.log || true
+endef
+
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with every input copied one level below.
@@ -49,7 +60,7 @@ endef
 # Accumulator loop timing, on the synthesized netlist unless ACC_NETLIST names another
 define run_acc_loop_check
 	ACC_NETLIST=$(or $(ACC_NETLIST),$(BUILD)/synth.v) ACC_LIBERTY=$(BUILD)/synth_liberty.txt \
-	ACC_SDC=constraints/isic_func.sdc ACC_SPEF=$(ACC_SPEF) \
+	ACC_SDC=$(or $(ACC_SDC),constraints/isic_func.sdc) ACC_SPEF=$(ACC_SPEF) \
 	laypnr -no_splash -exit scripts/check_acc_loop.tcl > $(BUILD)/acc_loop.log 2>&1; \
 	  status=$$?; grep -E '^accumulator' $(BUILD)/acc_loop.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^accumulator loop: PASS' $(BUILD)/acc_loop.log; then exit 1; fi
