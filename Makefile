@@ -9,6 +9,27 @@ RTL_FILES := rtl/isic_pkg.sv $(filter-out rtl/isic_pkg.sv,$(sort $(wildcard rtl/
 
 include tools/tools.mk
 
+# Level settings
+# The 900 MHz grade (section "Speed grade at 900 MHz" below) builds in its own folder with the same stage rules, and
+# a make call whose BUILD is that folder takes the grade's stage scripts, constraints and kit. The defaults are
+# isic's, so that the released levels' inputs and content keys stay as they are.
+GRADE_BUILD ?= build/isic_900
+KIT_ECO ?= build/kit_eco
+STAGE_DIR = flow
+LAYOUT_SETTINGS = flow/settings.tcl
+LAYOUT_SDC = constraints/isic_func.sdc constraints/isic_common.sdc
+SHIFT_SDC = constraints/isic_shift.sdc
+ifeq ($(abspath $(GRADE_BUILD)),$(abspath $(BUILD)))
+GRADE_MODE := 1
+STAGE_DIR = flow/isic_900
+LAYOUT_SETTINGS = flow/settings.tcl flow/isic_900/settings.tcl $(KIT_ECO)/kit_update.txt doc/isic_pin_order.csv
+LAYOUT_SDC = constraints/isic_900/isic_func.sdc constraints/isic_900/isic_common.sdc
+SHIFT_SDC = constraints/isic_900/isic_shift.sdc
+export ISIC_SDC = $(abspath constraints/isic_900/isic_func.sdc)
+export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
+export ISIC_SOURCE_DIR = $(abspath $(GRADE_BUILD)/src)
+endif
+
 # Content keys
 # A stage runs again when the hash of its inputs, its own recipe or the tool versions change, not when a
 # file is only touched. The recipe text stands in for the include file, which other stages share.
@@ -23,6 +44,8 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/isic_func.sdc constraints/isic_common.sdc
 
 .PHONY: synth slvt-share acc-loop
+# The grade's synthesis has a rule of its own, in its section.
+ifndef GRADE_MODE
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.key: FORCE
@@ -30,6 +53,7 @@ $(BUILD)/synth.key: FORCE
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	$(run_synthesis)
+endif
 
 slvt-share: $(BUILD)/synth.v
 	python3 scripts/slvt_share.py $<
@@ -54,11 +78,11 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key
 
 #### Layout
 
-LAYOUT_COMMON = flow/settings.tcl flow/report.tcl constraints/isic_func.sdc constraints/isic_common.sdc
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_INPUTS = $(BUILD)/floorplan.key $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(BUILD)/place.key $(LAYOUT_COMMON) flow/cts.tcl
-ROUTE_INPUTS = $(BUILD)/cts.key $(LAYOUT_COMMON) flow/route.tcl
+LAYOUT_COMMON = $(LAYOUT_SETTINGS) $(STAGE_DIR)/report.tcl $(LAYOUT_SDC)
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) $(STAGE_DIR)/floorplan.tcl $(STAGE_DIR)/macros.tcl $(STAGE_DIR)/pins.tcl $(STAGE_DIR)/taps.tcl $(STAGE_DIR)/pdn.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.key $(LAYOUT_COMMON) $(STAGE_DIR)/place.tcl $(STAGE_DIR)/scan_swap.tcl $(STAGE_DIR)/scan_stitch.tcl
+CTS_INPUTS = $(BUILD)/place.key $(LAYOUT_COMMON) $(STAGE_DIR)/cts.tcl
+ROUTE_INPUTS = $(BUILD)/cts.key $(LAYOUT_COMMON) $(STAGE_DIR)/route.tcl
 
 # Layout stages are keyed like the others, with the layout tool's version; each key holds the key of
 # the stage before it, so a change reruns its own stage and those after it.
@@ -78,28 +102,28 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
 	$(call layout_key,$(FLOORPLAN_INPUTS),$(value run_layout))
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.key
-	$(call run_layout,flow/floorplan.tcl,floorplan)
+	$(call run_layout,$(STAGE_DIR)/floorplan.tcl,floorplan)
 	cat $(BUILD)/reports/floorplan_outline.txt
 
 $(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
 	$(call layout_key,$(PLACE_INPUTS),$(value run_layout))
 
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.key
-	$(call run_layout,flow/place.tcl,place)
+	$(call run_layout,$(STAGE_DIR)/place.tcl,place)
 	cat $(BUILD)/reports/place.txt
 
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
 	$(call layout_key,$(CTS_INPUTS),$(value run_layout))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.key
-	$(call run_layout,flow/cts.tcl,cts)
+	$(call run_layout,$(STAGE_DIR)/cts.tcl,cts)
 	cat $(BUILD)/reports/cts.txt
 
 $(BUILD)/route.key: $(BUILD)/cts.odb FORCE
 	$(call layout_key,$(ROUTE_INPUTS),$(value run_layout))
 
 $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.v &: $(BUILD)/route.key
-	$(call run_layout,flow/route.tcl,route)
+	$(call run_layout,$(STAGE_DIR)/route.tcl,route)
 	cat $(BUILD)/reports/route.txt
 
 check-floorplan: $(BUILD)/place.def
@@ -123,11 +147,11 @@ early: $(BUILD)/place.def
 
 #### Finish
 
-FINISH_INPUTS = $(BUILD)/route.key $(LAYOUT_COMMON) flow/finish.tcl
+FINISH_INPUTS = $(BUILD)/route.key $(LAYOUT_COMMON) $(STAGE_DIR)/finish.tcl
 GDS_INPUTS = $(BUILD)/final.key scripts/gds_merge.py
 # A kit copy given for the views (ISIC_KIT_LIB_DIR, ISIC_KIT_RC_RULES, ISIC_KIT_LAYER_RC) joins their key. A build
 # without final.key, such as the ECO's, is keyed by its database.
-VIEWS_INPUTS = $(or $(wildcard $(BUILD)/final.key),$(BUILD)/final.odb) $(LAYOUT_COMMON) flow/views.tcl constraints/isic_shift.sdc \
+VIEWS_INPUTS = $(or $(wildcard $(BUILD)/final.key),$(BUILD)/final.odb) $(LAYOUT_COMMON) $(STAGE_DIR)/views.tcl $(SHIFT_SDC) \
   $(ISIC_KIT_RC_RULES) $(ISIC_KIT_LAYER_RC) $(if $(ISIC_KIT_LIB_DIR),$(sort $(wildcard $(ISIC_KIT_LIB_DIR)/*.lib*)))
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
@@ -143,7 +167,7 @@ $(BUILD)/final.key: $(BUILD)/route.odb FORCE
 	$(call layout_key,$(FINISH_INPUTS),$(value run_layout))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.key
-	$(call run_layout,flow/finish.tcl,finish)
+	$(call run_layout,$(STAGE_DIR)/finish.tcl,finish)
 	cat $(BUILD)/reports/finish.txt
 
 # The GDS key holds the stream tool's version in place of the layout tool's.
@@ -173,7 +197,7 @@ VIEW_NAMES = abstract $(VIEW_CORNERS) $(addprefix sdc_,$(VIEW_MODES))
 
 $(BUILD)/views/%.done: export ISIC_VIEW = $*
 $(BUILD)/views/%.done: $(BUILD)/views.key
-	$(call run_layout,flow/views.tcl,views_$*)
+	$(call run_layout,$(STAGE_DIR)/views.tcl,views_$*)
 	cp $< $@
 
 # The constraints of each mode are resolved against the parasitics of both sign-off corners, and must then
@@ -190,7 +214,7 @@ endef
 
 $(BUILD)/views/sdc_%.done: export ISIC_VIEW = sdc_$*
 $(BUILD)/views/sdc_%.done: $(BUILD)/views.key $(BUILD)/views/slow.done $(BUILD)/views/fast.done scripts/check_sdc_standalone.tcl
-	$(call run_layout,flow/views.tcl,views_sdc_$*)
+	$(call run_layout,$(STAGE_DIR)/views.tcl,views_sdc_$*)
 	$(call check_sdc,$(BUILD)/views/isic_$*.sdc)
 	cp $< $@
 
@@ -225,16 +249,18 @@ views-reset-eco:
 pin-order:
 	python3 scripts/pin_order.py $(BUILD)/final.def -o doc/isic_pin_order.csv --rst doc/integration.rst
 
-# The three builds from the sources to GDS and their views, then sign-off of the three levels with the figures
+# The four builds from the sources to GDS and their views, then sign-off of the four levels with the figures
 # recorded, and the project's own checks
 signoff:
 	$(MAKE) gds views
 	$(MAKE) eco-gds views-eco
 	$(MAKE) reset-eco-gds views-reset-eco
+	$(MAKE) grade-gds grade-views
 	@status=0; \
 	signoff run signoff/isic.toml --record || status=1; \
 	signoff run signoff/isic_eco.toml --record || status=1; \
 	signoff run signoff/isic_reset_eco.toml --record || status=1; \
+	signoff run signoff/isic_900.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	$(MAKE) slvt-share || status=1; \
@@ -249,10 +275,13 @@ signoff:
 	$(MAKE) reset-eco-checks || status=1; \
 	$(MAKE) timing-paths BUILD=$(RESET_ECO_BUILD) SPEF_DIR=build/signoff/isic_reset_eco/parasitics || status=1; \
 	$(MAKE) power-by-unit BUILD=$(RESET_ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_reset_eco || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	$(MAKE) grade-timing-paths || status=1; \
+	$(MAKE) grade-power-by-unit || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
-# The release bars on the three levels, after make signoff has built and recorded them. A release run compares its
+# The release bars on the four levels, after make signoff has built and recorded them. A release run compares its
 # figures with runs/signoff.csv, so it can't also record them.
 .PHONY: release
 release:
@@ -260,6 +289,7 @@ release:
 	signoff run signoff/isic.toml --release || status=1; \
 	signoff run signoff/isic_eco.toml --release || status=1; \
 	signoff run signoff/isic_reset_eco.toml --release || status=1; \
+	signoff run signoff/isic_900.toml --release || status=1; \
 	if [ $$status -ne 0 ]; then echo "make release: FAIL"; fi; \
 	exit $$status
 
@@ -285,11 +315,12 @@ $(BUILD)/reports/timing_paths_%.txt: FORCE
 # Workload power of a finished sign-off run by kind and by unit, from its instance power and the routed DEF
 
 SIGNOFF_RUN ?= build/signoff/isic
+POWER_LIMITS ?= signoff/isic.limits.toml
 
 .PHONY: power-by-unit
 power-by-unit:
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/power_by_unit.py $(SIGNOFF_RUN) $(BUILD)/final.def --limits signoff/isic.limits.toml \
+	python3 scripts/power_by_unit.py $(SIGNOFF_RUN) $(BUILD)/final.def --limits $(POWER_LIMITS) \
 	  > $(BUILD)/reports/power_by_unit.rst
 	cat $(BUILD)/reports/power_by_unit.rst
 
@@ -321,7 +352,6 @@ ci:
 # database it starts from.
 
 ECO_BUILD ?= build/isic_eco
-KIT_ECO ?= build/kit_eco
 # The frozen build's folder is taken now, since the ECO's own rules point BUILD at the ECO build.
 FROZEN_BUILD := $(BUILD)
 ECO_START ?= $(FROZEN_BUILD)/final.odb
@@ -501,4 +531,148 @@ $(RESET_ECO_BUILD)/gds.key: $(RESET_ECO_BUILD)/final.def FORCE
 $(RESET_ECO_BUILD)/final.gds: private BUILD = $(RESET_ECO_BUILD)
 $(RESET_ECO_BUILD)/final.gds: $(RESET_ECO_BUILD)/gds.key
 	$(stream_gds)
+endif
+
+#### Speed grade at 900 MHz (release 1.2)
+# isic_900 is release 1.1's patched RTL built anew from synthesis at 1.111 ns on the updated kit copy, in its own
+# folder, with its own constraints (constraints/isic_900), layout settings (flow/isic_900, over isic's stage scripts)
+# and Vt rule. A make call whose BUILD is its folder runs the generic stage rules with those settings. Outline, pins,
+# macro placement and the M8/M9 grid come from the same floorplan scripts as release 1.1's.
+
+GRADE_SOURCE = $(GRADE_BUILD)/src
+# Release 1.1's patches, then any of the grade's own, in name order
+GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/isic_900/*.patch))
+GRADE_SDC = constraints/isic_900/isic_func.sdc constraints/isic_900/isic_shift.sdc constraints/isic_900/isic_common.sdc
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(RTL_FILES))
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)"
+# Release 1.1's final layout, against which the grade's floorplan is judged
+GRADE_REFERENCE_DEF = $(RESET_ECO_BUILD)/final.def
+
+.PHONY: grade-source grade-synth grade-floorplan grade-place grade-route grade-gds grade-views grade-checks \
+  grade-equivalence grade-slvt grade-acc-loop grade-floorplan-check grade-floorplan-moved grade-scan grade-four-state grade-banned \
+  grade-picture grade-early grade-timing-paths grade-power-by-unit
+
+ifndef GRADE_MODE
+grade-source: $(GRADE_SOURCE)/patched.done
+grade-synth: $(GRADE_BUILD)/synth.v
+
+# The source copy: the RTL and testbench with the patches applied, and the grade's constraints under isic's names,
+# where the views read them.
+$(GRADE_SOURCE).key: FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value grade_sources))
+	@{ patch --version | head -n 1; sha256sum $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/*.sh) $(GRADE_PATCHES) $(GRADE_SDC) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define grade_sources
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)/constraints
+	cp -r rtl tb $(GRADE_SOURCE)/
+	for file in $(GRADE_PATCHES); do \
+	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $(GRADE_SOURCE) < $$file || exit 1; \
+	done
+	cp $(GRADE_SDC) $(GRADE_SOURCE)/constraints/
+endef
+
+$(GRADE_SOURCE)/patched.done: $(GRADE_SOURCE).key
+	$(grade_sources)
+	cp $< $@
+
+$(GRADE_BUILD)/synth.key: $(GRADE_SOURCE)/patched.done $(KIT_ECO)/kit_update.txt FORCE
+	$(call content_key,$(GRADE_RTL) tools/synth_grade.tcl $(GRADE_SDC) $(KIT_ECO)/kit_update.txt,$(value run_grade_synthesis))
+
+$(GRADE_BUILD)/synth.v: $(GRADE_BUILD)/synth.key
+	$(run_grade_synthesis)
+
+# Layout stages, by the generic rules with the grade's settings
+grade-floorplan grade-place grade-route grade-gds: grade-%: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) $*
+
+# Views with the kit copy's Liberty, extraction rules and layer values, as release 1.1's
+grade-views: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
+	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
+
+grade-picture: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) $(GRADE_BUILD)/final.png
+
+grade-early: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) $(GRADE_BUILD)/place.def
+	signoff run signoff/isic_900.toml --early $(GRADE_BUILD)/place.def
+
+# Own checks of the grade
+grade-checks:
+	@status=0; \
+	$(MAKE) grade-floorplan-check || status=1; \
+	$(MAKE) grade-floorplan-moved || status=1; \
+	$(MAKE) grade-scan || status=1; \
+	$(MAKE) grade-four-state || status=1; \
+	$(MAKE) grade-slvt || status=1; \
+	$(MAKE) grade-acc-loop || status=1; \
+	$(MAKE) grade-banned || status=1; \
+	$(MAKE) grade-equivalence || status=1; \
+	exit $$status
+
+# Equivalence of the synthesis and of the final netlist with the grade's RTL
+grade-equivalence: $(GRADE_BUILD)/final_equivalence.pass
+	$(GRADE_MAKE) equivalence
+
+$(GRADE_BUILD)/final_equivalence.key: $(GRADE_BUILD)/final.v FORCE
+	$(call content_key,$(GRADE_BUILD)/final.v $(GRADE_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
+
+$(GRADE_BUILD)/final_equivalence.pass: private BUILD = $(GRADE_BUILD)
+$(GRADE_BUILD)/final_equivalence.pass: private RTL_FILES = $(GRADE_RTL)
+$(GRADE_BUILD)/final_equivalence.pass: $(GRADE_BUILD)/final_equivalence.key
+	@rm -f $@
+	$(call run_final_equivalence,$(GRADE_BUILD)/final.v,$(shell mkdir -p $(GRADE_BUILD) && readlink -f $(GRADE_BUILD))/final_equivalence)
+	cp $< $@
+
+# SLVT share of the synthesized and the final netlist, against the specification's 35%
+grade-slvt: $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/final.v
+	@status=0; \
+	python3 scripts/slvt_share.py $(GRADE_BUILD)/synth.v || status=1; \
+	python3 scripts/slvt_share.py $(GRADE_BUILD)/final.v || status=1; \
+	exit $$status
+
+grade-acc-loop: $(GRADE_BUILD)/synth.v
+	$(MAKE) BUILD=$(GRADE_BUILD) ACC_SDC=constraints/isic_900/isic_func.sdc acc-loop
+
+# The kept outline and macro placement against release 1.1, with the utilization reported only
+grade-floorplan-check: $(GRADE_BUILD)/final.def $(GRADE_REFERENCE_DEF)
+	CHECK_DEF=$(GRADE_BUILD)/final.def CHECK_NETLIST=$(GRADE_BUILD)/synth.v CHECK_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
+	  ISIC_BUILD_DIR=$(abspath $(GRADE_BUILD)) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(GRADE_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(GRADE_BUILD)/logs/check_floorplan.log; exit $$status
+
+# The same check must fail on a copy of the placed layout whose die is 1.08 um wider than release 1.1's.
+grade-floorplan-moved: $(GRADE_BUILD)/place.def $(GRADE_REFERENCE_DEF)
+	@mkdir -p $(GRADE_BUILD)/moved
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( $$((\1 + 1080)) \2 ) ;"/e' \
+	  $(GRADE_BUILD)/place.def > $(GRADE_BUILD)/moved/place.def
+	! cmp -s $(GRADE_BUILD)/place.def $(GRADE_BUILD)/moved/place.def
+	CHECK_DEF=$(GRADE_BUILD)/moved/place.def CHECK_NETLIST=$(GRADE_BUILD)/synth.v CHECK_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
+	  ISIC_BUILD_DIR=$(abspath $(GRADE_BUILD)/moved) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(GRADE_BUILD)/moved/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^FAIL reference_outline' $(GRADE_BUILD)/moved/check_floorplan.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL reference_outline' $(GRADE_BUILD)/moved/check_floorplan.log; then \
+	    echo "floorplan check on a moved outline: FAIL as expected"; \
+	  else \
+	    echo "floorplan check on a moved outline: not caught"; exit 1; \
+	  fi
+
+grade-scan: $(GRADE_BUILD)/final.v
+	SCAN_WORK=$(GRADE_BUILD)/scan bash scripts/scan_shift.sh --netlist $(GRADE_BUILD)/final.v
+
+grade-four-state: private BUILD = $(GRADE_BUILD)
+grade-four-state: $(GRADE_BUILD)/final.v
+	$(call run_four_state_netlist,$(GRADE_BUILD)/final.v,$(GRADE_BUILD)/scan)
+
+grade-banned: $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/final.v $(GRADE_BUILD)/final.def
+	python3 scripts/check_banned.py $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/final.v $(GRADE_BUILD)/final.def
+
+grade-timing-paths:
+	TIMING_SDC=$(abspath constraints/isic_900/isic_func.sdc) \
+	  $(MAKE) timing-paths BUILD=$(GRADE_BUILD) SPEF_DIR=build/signoff/isic_900/parasitics
+
+grade-power-by-unit:
+	$(MAKE) power-by-unit BUILD=$(GRADE_BUILD) SIGNOFF_RUN=build/signoff/isic_900 POWER_LIMITS=signoff/isic_900.limits.toml
 endif

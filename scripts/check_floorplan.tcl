@@ -1,5 +1,8 @@
 # Floorplan and scan check of a placed isic, run by openroad in CI.
-# CHECK_DEF names the placed DEF and CHECK_NETLIST the synthesized netlist.
+# CHECK_DEF names the placed DEF and CHECK_NETLIST the synthesized netlist. CHECK_REFERENCE_DEF, where given, names
+# a released layout whose outline and macro placement the design must keep, as a drop-in for it (the 900 MHz grade
+# against release 1.1). The starting utilization is then only reported, since the outline was fixed at RTL freeze
+# for the first netlist, not for those of later builds.
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 # Targets
@@ -80,9 +83,15 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * $synthesized_area / $core_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% of the core against %.1f%% (cells and macros of the netlist, %.1f um2)" \
-    $utilization $target_utilization $synthesized_area]
+set reference_def [expr {[info exists ::env(CHECK_REFERENCE_DEF)] ? $::env(CHECK_REFERENCE_DEF) : ""}]
+if {$reference_def eq ""} {
+  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f%% of the core against %.1f%% (cells and macros of the netlist, %.1f um2)" \
+      $utilization $target_utilization $synthesized_area]
+} else {
+  puts [format "NOTE utilization: %.2f%% of the core (cells and macros of the netlist, %.1f um2), reported and not judged, since the outline is kept from %s" \
+    $utilization $synthesized_area $reference_def]
+}
 
 # Frozen outline, in the placed design and in the flow's settings
 set die [$block getDieArea]
@@ -91,6 +100,65 @@ set frozen_outline [format "die %.3f x %.3f, core %.3f x %.3f" {*}$frozen_die {*
 set setting_outline [format "die %.3f x %.3f, core %.3f x %.3f" {*}$die_size {*}$core_size]
 verdict outline_frozen [expr {$placed_outline eq $frozen_outline && $setting_outline eq $frozen_outline}] \
   "placed $placed_outline; settings $setting_outline; frozen $frozen_outline"
+
+# Kept outline and macro placement of the reference layout
+# The reference DEF is read as text, since the design is already loaded; names are compared without escapes.
+if {$reference_def ne ""} {
+  if {[catch {open $reference_def} channel]} {
+    verdict reference_read 0 "cannot read $reference_def"
+  } else {
+    set text [read $channel]
+    close $channel
+    set reference_units [lindex [regexp -inline -line {^UNITS DISTANCE MICRONS (\d+) ;} $text] 1]
+    set reference_die [regexp -inline -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text]
+    set reference_macros [dict create]
+    foreach {line name master x y orient} [regexp -all -inline -line \
+        {^\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;} $text] {
+      if {$master in $macro_masters} {
+        # DEF orientations under the database's names
+        set orient [string map {FN MY FS MX FW MXR90 FE MYR90 N R0 S R180 W R90 E R270} $orient]
+        dict set reference_macros [string map {\\ {}} $name] [list $master [expr {double($x) / $reference_units}] \
+          [expr {double($y) / $reference_units}] $orient]
+      }
+    }
+    unset text
+    if {$reference_units eq "" || ![llength $reference_die] || ![dict size $reference_macros]} {
+      verdict reference_read 0 "no units, die area or macro in $reference_def"
+    } else {
+      lassign [lrange $reference_die 1 end] x0 y0 x1 y1
+      set reference_outline [format "die %.3f x %.3f at %.3f %.3f" [expr {double($x1 - $x0) / $reference_units}] \
+        [expr {double($y1 - $y0) / $reference_units}] [expr {double($x0) / $reference_units}] [expr {double($y0) / $reference_units}]]
+      set die [$block getDieArea]
+      set design_outline [format "die %.3f x %.3f at %.3f %.3f" [um [$die dx]] [um [$die dy]] [um [$die xMin]] [um [$die yMin]]]
+      verdict reference_outline [expr {$design_outline eq $reference_outline}] \
+        "design $design_outline; reference $reference_outline"
+      set problems {}
+      set kept 0
+      foreach inst $macros {
+        set name [string map {\\ {}} [$inst getName]]
+        lassign [$inst getLocation] x y
+        set placed [list [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]]
+        if {![dict exists $reference_macros $name]} {
+          lappend problems "$name is not in the reference"
+          continue
+        }
+        lassign [dict get $reference_macros $name] master rx ry rorient
+        set wanted [list $master [format %.3f $rx] [format %.3f $ry] $rorient]
+        if {$placed ne $wanted} {
+          lappend problems "$name is $placed, reference $wanted"
+        } else {
+          incr kept
+        }
+        dict unset reference_macros $name
+      }
+      foreach name [dict keys $reference_macros] {
+        lappend problems "$name of the reference is missing"
+      }
+      verdict reference_macros [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$kept macros at the reference's places and orientations"}]
+    }
+  }
+}
 
 # Macros: orientation, core edges, spacing and pin channels
 # A macro with another macro between it and an edge is held to the spacing rule instead.

@@ -43,6 +43,10 @@ step known_misses bash tb/run_bench.sh
 step reset_eco_source make reset-eco-source kit-eco
 step reset_eco_function signoff run signoff/isic_reset_eco.toml -j "$threads" --only lock,design,bench --out "$out/reset_eco_function"
 
+# function of the 900 MHz grade (release 1.2), on its source copy, with the updated kit its corners read
+step grade_source make grade-source kit-eco
+step grade_function signoff run signoff/isic_900.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
+
 # flow through placement
 step place make place THREADS="$threads"
 step check_placed make check-placed
@@ -52,6 +56,11 @@ step check_floorplan make check-floorplan
 step slvt_share make slvt-share
 step acc_loop make acc-loop
 step scan_shift bash scripts/scan_shift.sh --netlist build/isic/place.v
+
+# flow of the grade through placement
+step grade_place make grade-place THREADS="$threads"
+step grade_check_placed make check-placed BUILD=build/isic_900
+step grade_early signoff run signoff/isic_900.toml -j "$threads" --early build/isic_900/place.def --out "$out/grade_early"
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
