@@ -223,3 +223,54 @@ four faults below, of which E4 to E6 are older than the change.
      - Minor
      - Text corrected in the interface specification, section "Register-port busy level".
      - The reset sweep of reset_reg
+
+Release 1.2: 900 MHz grade
+--------------------------
+
+The specification's section "Speed grade at 900 MHz" was reviewed against the requirements, the released design's
+records and scripts and the sign-off command's checks, by reading only, for faults against the budgets. The port
+budgets at the new period, the spread of the port registers, the crossing bounds, hold at the fast corner, scan shift
+and the SLVT limit held. The static IR drop was recomputed at about 2.44% at the worst node, under the limit. The four
+faults below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan closes setup with SLVT, but the flow's list of cells not to use holds every SLVT cell in placement,
+       clock tree and routing, so repair cannot take one (4.4% SLVT at synthesis and 0.6% after layout in the frozen
+       build). At 1.111 ns the worst W16 path starts near -115 ps, and every path with less than 139 ps of slack at
+       800 MHz fails, the convolver MAC's first stage among them.
+     - Serious
+     - SLVT is allowed in synthesis and in layout repair for this level only. Placed setup at the slow corner is judged
+       at the first placement.
+     - Run r12 (first placement and its worst paths); SLVT share of the synthesized and final netlists
+   * - G2
+     - Synthesis reads the 800 MHz constraints and the installed kit by fixed paths, the common constraints set both
+       crossing bounds to 1.25 ns, and placement, clock tree and routing read the installed wire values. The level would
+       be built for 1.25 ns on the old capacitance and fail its period and bound limits. Editing the shared files
+       instead would change the released levels' content keys and rebuild them.
+     - Serious
+     - The level has its own constraint set, and synthesis and layout take constraints, kit copy and Vt rule through
+       settings whose defaults are the released builds'. The released levels' inputs do not change.
+     - Sign-off of isic_900 (sdc, slack); record check of the three released levels in the same ``make signoff``
+       (run r13)
+   * - G3
+     - The floorplan check judges the starting utilization at 53.0 +/- 0.5%, which the larger netlist of a faster
+       synthesis would fail with the outline kept (about 190 um2 of cell area left).
+     - Minor
+     - For this level the check judges the kept outline and macro placement against release 1.1 and reports the
+       utilization without judging it.
+     - Floorplan check on isic_900, and on a copy of its layout with the outline moved, where it fails (run r13)
+   * - G4
+     - Halving the budget of clock, reset and test ports in functional mode to 0.555 ns would loosen the locked limit,
+       since a port limit is a floor on the constraints' external delay.
+     - Minor
+     - The budget stays 0.625 ns. Only the core period and the longest crossing bound change.
+     - Locked limits of isic_900; sign-off's sdc check

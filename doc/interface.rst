@@ -582,6 +582,23 @@ block behaves exactly as with both low, and every result at the ports is the sam
 macros low, so while it is high no macro is read or written, and the tones of every symbol in flight are undefined.
 After a scan test the core is reset and the twiddle table is loaded again.
 
+900 MHz grade (release 1.2)
+---------------------------
+
+Release 1.2 adds a speed grade, ``isic_900``, whose core clock ``clk`` runs at up to 900 MHz (1.111 ns). Its ports,
+their order and places, and the cycle behaviour at every port are those of release 1.1 (``isic_reset_eco``), the
+register-port busy level included, so everything in this document holds for it as written. Only the times that
+follow from the period change:
+
+* The port budgets are the same in ps, so less of the period is left inside the block for setup: 626 ps for samples,
+  476 ps for decisions, 396 ps for taps, 516 ps for tones and 451 ps for resets, scan and test ports in functional
+  mode (the period less the budget and 35 ps of setup uncertainty). The register port and shift mode are unchanged.
+* The decision loop of 16,310 cycles takes 18.1 us at 900 MHz, against 20.4 us at 800 MHz; 13,300 cycles take 14.8 us.
+* The minimum reset lengths stay eight cycles of each reset's own clock: ``rst_n`` low for at least 8 ``clk`` cycles,
+  8.9 ns at 900 MHz.
+* The paths that cross between the register port and the core are bounded to one core period, 1.111 ns, as in
+  release 1.1 at its period. The host sees the same handshake.
+
 Known limitations
 -----------------
 

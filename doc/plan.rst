@@ -764,6 +764,112 @@ it, and ``core_busy`` joins the clk chain of the nearest scan flop. Only the tou
 repaired at both corners at the updated capacitance, and every other cell keeps its place. The outline, pins, pin
 order, macros and the M8/M9 grid do not change.
 
+Speed grade at 900 MHz
+----------------------
+
+Release 1.2 adds a faster grade of release 1.1, the fourth level ``isic_900``. The modem shortens its decision loop in
+time by clocking the block faster: the loop of 16,310 cycles takes 20.4 us at 800 MHz and 18.1 us at 900 MHz. The grade
+has release 1.1's function cycle for cycle at every port, and its outline, pins, pin order, macro placement and M8/M9
+grid, so the modem top can take either layout. It is built from the RTL in ``build/isic_900``, and the three earlier
+levels stay as they are.
+
+Source and kit
+~~~~~~~~~~~~~~
+
+The grade is built from release 1.1's patched copy of the RTL, busy level included. No RTL change was needed (section
+"Closure" of run r12). The updated kit applies from synthesis on. Synthesis reads the kit copy's cell Liberty and
+its wire values with the raised capacitance, and placement, clock tree, routing, extraction and the views read the
+same copy. The kit copy already keeps the banned cells out, and so does the flow's list of cells not to use.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 20 18 30
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+     - Change from release 1.1
+   * - Core
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - Period
+   * - Register port
+     - ``reg_clk``
+     - 5.0 ns
+     - 10 ns
+     - None
+
+Uncertainty, OCV, corners and every port budget in ns are those of the 800 MHz limits, so the time left inside the
+block shrinks by 139 ps at each clk port (interface specification, section "900 MHz grade"). The budget of clock,
+reset and test ports in functional mode stays 625 ps, because a smaller figure would loosen that limit. The two
+``set_max_delay`` bounds of the register-port crossing become one core period, 1.111 ns. The busy-level argument of
+section "Register-port ECO" holds with the shorter bound.
+
+The grade has its own constraint set (``constraints/isic_900``, functional, shift and common), which differs from
+isic's only in the period and the two bounds, and in one line that the layout sessions alone read. Layout times the test
+controls free, so that the shift paths get hold repair, and at 1.111 ns the setup of ``scan_en`` and ``test_mode``
+into the 11,000 scan flops would then ask for 140 ps more than the 486 ps left after the port budget. Neither mode
+needs it, since the functional mode holds both low and the shift mode times them at 10 ns, so the grade's layout
+sessions leave their setup untimed and keep their hold timed. Sign-off never reads that line.
+
+Settings
+~~~~~~~~
+
+Synthesis and every layout stage take the constraints, the kit copy and the Vt rule through settings whose defaults
+are the released builds' own. The grade's synthesis script is the released one with those three settings, and its
+stages run isic's stage scripts through ``flow/isic_900``, which holds links to them and a settings file that changes
+only the constraints, the kit, the Vt rule and the pins. None of the released levels' inputs changes, so their
+content keys stay as they were.
+
+Vt rule and setup budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst W16 constant-multiplier path (29 to 36 cells) had +24.0 ps at 1.25 ns in the kit-updated build, so at
+1.111 ns it starts near -115 ps, and every path with less than 139 ps of slack at 800 MHz fails, the convolver MAC's
+first stage among them. Its 1,147 ps of cell and wire delay must lose about 10%. The kit's slow tables make SLVT 16 to
+18% faster than LVT, so SLVT is allowed in this grade's synthesis and in its layout repair. The released levels keep
+SLVT out of layout. The specification's limit is 35% of cells, and the plan budgets at most 20% to leave margin for
+hold and leakage. The flow has one list of cells not to use, so hold repair and the clock tree's repair may take SLVT
+too in this grade. The clock tree keeps its LVT buffers, which are named. The SLVT check measures the share on the
+synthesized and final netlists.
+
+Placed setup at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must be within about 5% of the
+period (56 ps) before clock-tree work. Hold is repaired at the fast corner with the flow's margin of 10 ps.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 900 MHz the dynamic power of the cells and macros rises by 12.5%, while the macro power that the IR analysis
+counts is fixed. At the worst node (the 32x46 register file) about 0.53 points of release 1.1's 2.23% come from that
+fixed macro power and about 1.70 scale with the frequency, so the drop rises to about 2.44% before the netlist grows.
+M8, M9 and the bump array stay as they are, since they are the modem top's grid. If the drop had to fall, only the
+straps and vias from M1 to M7 would be strengthened.
+
+Floorplan
+~~~~~~~~~
+
+The outline (die 319.896 x 162.000 um), the macro placement and the power grid come from the same floorplan scripts
+as isic's, which find the macros by query and place them the same way for any netlist. Pin placement would follow the
+netlist, so the grade takes release 1.1's pins from the pin order that release 1.1 hands to the top
+(``doc/isic_pin_order.csv``), each on its layer and centre with the same shape. The outline was fixed at RTL freeze for
+the first netlist, not for later ones, so for this level the floorplan check judges the kept outline and macro
+placement against release 1.1's final layout and reports the starting utilization without judging it against 53%.
+
+Sign-off
+~~~~~~~~
+
+``signoff/isic_900.toml`` includes the locked limits of the grade, which are the 800 MHz limits with the core period and
+the longest crossing bound at 1.111 ns. It names the grade's design description (the patched copy, clk at 1.111 ns),
+reads the updated kit's corners and lists the crossings as release 1.1 does. Its ``[frozen]`` table holds the outline,
+pins, pin order and the layers M8, M9, V7 and V8 against release 1.1's final layout, which proves the drop-in. The
+project's own checks cover scan shift through every chain, the four-state run, the SLVT share, the accumulator loop,
+banned cells and the floorplan (``make grade-checks``).
+
 Verification
 ------------
 
