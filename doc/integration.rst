@@ -9,7 +9,8 @@ interface specification, and the sizes and budgets behind the figures here are d
 Clocks
 ------
 
-``clk`` is the 800 MHz core clock, and the stream ports are timed on it. ``reg_clk`` is the 200 MHz register-port
+``clk`` is the 800 MHz core clock, and the stream ports are timed on it. The 900 MHz grade of release 1.2
+(``isic_900``, section "The 900 MHz grade") is timed at 1.111 ns, and the three other builds at 1.25 ns. ``reg_clk`` is the 200 MHz register-port
 clock. The block treats it as asynchronous to ``clk``, so it can come from any source, including a division of
 ``clk``. In scan shift both clocks run at 100 MHz from the tester, and their phase does not matter, because no chain
 mixes them.
@@ -431,14 +432,148 @@ The figures below come from the sign-off runs of run r11 (release 1.1), each bui
 The SRAM macros have typical timing views only, so every figure on a path through a macro, and the macros' share of
 power and IR drop, is an estimate. The timing models of all three builds rest on the same views.
 
+The 900 MHz grade
+-----------------
+
+Release 1.2 adds ``isic_900``, a grade of release 1.1 timed at 900 MHz (specification, section "Speed grade at 900
+MHz"). A top whose ``clk`` runs at 900 MHz takes this build; at 800 MHz it takes release 1.1. The grade is not signed
+off yet. Sign-off leaves four items open, all from one step of the locked testbench that compares two reads at
+opposite phases of clk at this period (run r12), and so the release bars fail on it.
+
+The grade shares with release 1.1 everything that the top sees outside the timing views. The function is the same
+cycle for cycle at every port, since the RTL is release 1.1's patched copy, and the outline, pins, pin order, macro
+placement and the M8 and M9 mesh are the same. Sign-off's frozen check proves the outline, pins, pin order and
+M8/M9 layers against release 1.1's final layout, and the project's floorplan check the macro placement. The abstract
+LEF that ``make grade-views`` writes equals release 1.1's byte for byte, and so does the pin order file. Scan chains
+have release 1.1's lengths and output polarities. Power and ground come from the same bump array.
+
+What differs is the inside, which was synthesized, placed and routed anew. The top must take the grade's own timing
+views, SPEF and constraints, written at 1.111 ns with the updated kit. The figures below come from run r13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - 900 MHz grade
+   * - Core clock of the constraints and views
+     - 1.25 ns
+     - 1.111 ns
+   * - Setup slack at the slow corner
+     - +24.0 ps
+     - +15.3 ps
+   * - Hold slack at the fast and slow corner
+     - +12.5 ps, +33.4 ps
+     - +9.7 ps, +30.1 ps
+   * - Clock latency at the slow corner (sign-off's clock_latency_ns)
+     - 268 ps
+     - 263 ps
+   * - SLVT share of the final netlist
+     - 0.6%
+     - 8.5%
+   * - Placed cells, without taps, macros and fill
+     - 64,287
+     - 64,280
+   * - Static IR drop, VDD and VSS
+     - 2.23% (worst rail)
+     - 2.40%, 1.90%
+   * - Power on the sustained workload, typical corner, both macro estimates
+     - 81.3 mW
+     - 88.0 mW
+   * - of which leakage
+     - 2.34 mW
+     - 2.38 mW
+
+The grade's power is higher mainly because the same workload runs 12.5% faster (134 us against 147 us). Its
+leakage at the typical corner rose by 0.04 mW with the SLVT cells, and a chip budget at a hot corner must scale it from
+the kit's own data. By kind and by unit, from ``make grade-power-by-unit``:
+
+.. Made by scripts/power_by_unit.py from the sign-off power check of the 900 MHz grade in run r13 (build/signoff/isic_900).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+   * - Sequential cells
+     - 11.85
+   * - Combinational cells
+     - 5.73
+   * - Clock network
+     - 5.02
+   * - Macros, Liberty power of the typical views (estimate)
+     - 41.38
+   * - Macros, the specification's macro power (estimate)
+     - 24.00
+   * - Total
+     - 87.96
+   * - of which leakage
+     - 2.38
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (mW)
+     - Macros, Liberty (mW)
+     - Macros, specification (mW)
+     - Total (mW)
+   * - Transform engine
+     - 9.15
+     - 26.02
+     - 12.00
+     - 47.16
+   * - Sample buffer
+     - 2.92
+     - 10.25
+     - 10.00
+     - 23.17
+   * - Convolver
+     - 2.88
+     - 5.11
+     - 2.00
+     - 9.98
+   * - Tone output
+     - 1.88
+     - 0.00
+     - 0.00
+     - 1.88
+   * - Sequencer
+     - 0.12
+     - 0.00
+     - 0.00
+     - 0.12
+   * - Registers and ports
+     - 0.63
+     - 0.00
+     - 0.00
+     - 0.63
+   * - Clock tree (clkbuf_*, clkload*, macro_clock_buffer_*)
+     - 5.01
+     - 0.00
+     - 0.00
+     - 5.01
+   * - Other (scan enable tree, cells reaching no unit)
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Total
+     - 22.59
+     - 41.38
+     - 24.00
+     - 87.96
+
 Hand-off views
 --------------
 
-Three builds are handed off: the frozen one, the kit-updated one (``isic_eco``) and release 1.1
-(``isic_reset_eco``), which is the one for tape-out. Each has the same outline, pins, pin order, macro placement and
-power grid. ``make gds`` writes a build's GDS into its build folder and ``make views`` the other views into its
+Four builds are handed off: the frozen one, the kit-updated one (``isic_eco``), release 1.1
+(``isic_reset_eco``), which is the one for tape-out at 800 MHz, and the 900 MHz grade (``isic_900``). Each has the
+same outline, pins, pin order, macro placement and power grid. ``make gds`` writes a build's GDS into its build folder and ``make views`` the other views into its
 ``views`` folder, ``make views-eco`` makes those of the kit-updated build, and ``make reset-eco-gds`` and
-``make views-reset-eco`` those of release 1.1. For each build the top receives:
+``make views-reset-eco`` those of release 1.1, and ``make grade-gds`` and ``make grade-views`` those of the grade in
+``build/isic_900``. For each build the top receives:
 
 .. list-table::
    :header-rows: 1

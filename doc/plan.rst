@@ -839,7 +839,8 @@ too in this grade. The clock tree keeps its LVT buffers, which are named. The SL
 synthesized and final netlists.
 
 Placed setup at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must be within about 5% of the
-period (56 ps) before clock-tree work. Hold is repaired at the fast corner with the flow's margin of 10 ps.
+period (56 ps) before clock-tree work. Hold is repaired at the fast corner with the flow's margin of 10 ps. The grade
+placed at +39.9 ps and signed off at +15.3 ps, with 8.5% SLVT in the final netlist (runs r12 and r13).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -848,7 +849,8 @@ At 900 MHz the dynamic power of the cells and macros rises by 12.5%, while the m
 counts is fixed. At the worst node (the 32x46 register file) about 0.53 points of release 1.1's 2.23% come from that
 fixed macro power and about 1.70 scale with the frequency, so the drop rises to about 2.44% before the netlist grows.
 M8, M9 and the bump array stay as they are, since they are the modem top's grid. If the drop had to fall, only the
-straps and vias from M1 to M7 would be strengthened.
+straps and vias from M1 to M7 would be strengthened. Sign-off measured 2.40% on VDD and 1.90% on VSS (run r13), so the
+grid is release 1.1's.
 
 Floorplan
 ~~~~~~~~~

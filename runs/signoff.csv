@@ -17,6 +17,24 @@ isic,symbol_cycle_margin,97
 isic,synth_cells,54605
 isic,timed_endpoints,48897
 isic,wire_length_um,619251
+isic_900,bench_loop_cycles,16310
+isic_900,bench_macs,2
+isic_900,bench_symbol_cycles,16287
+isic_900,cell_area_um2,9692.75
+isic_900,core_area_um2,49760
+isic_900,decision_loop_margin,686
+isic_900,die_area_um2,51823.2
+isic_900,excepted_endpoints,296
+isic_900,exceptions,8
+isic_900,hold_slack_ns,0.009667
+isic_900,max_delays_ns,1.111
+isic_900,period_ns,1.111
+isic_900,power_mw,87.9643
+isic_900,setup_slack_ns,0.015325
+isic_900,symbol_cycle_margin,97
+isic_900,synth_cells,55360
+isic_900,timed_endpoints,48909
+isic_900,wire_length_um,626113
 isic_eco,bench_loop_cycles,16310
 isic_eco,bench_macs,2
 isic_eco,bench_symbol_cycles,16287
