@@ -776,9 +776,9 @@ levels stay as they are.
 Source and kit
 ~~~~~~~~~~~~~~
 
-The grade is built from release 1.1's patched copy of the RTL, busy level included. No RTL change was needed (section
-"Closure" of run r12). The updated kit applies from synthesis on. Synthesis reads the kit copy's cell Liberty and
-its wire values with the raised capacitance, and placement, clock tree, routing, extraction and the views read the
+The grade is built from release 1.1's patched copy of the RTL, busy level included. No RTL change was needed (run
+r12). The updated kit applies from synthesis on. Synthesis reads the kit copy's cell Liberty and its
+wire values with the raised capacitance, and placement, clock tree, routing, extraction and the views read the
 same copy. The kit copy already keeps the banned cells out, and so does the flow's list of cells not to use.
 
 Clocks and budgets
@@ -810,12 +810,13 @@ reset and test ports in functional mode stays 625 ps, because a smaller figure w
 ``set_max_delay`` bounds of the register-port crossing become one core period, 1.111 ns. The busy-level argument of
 section "Register-port ECO" holds with the shorter bound.
 
-The grade has its own constraint set (``constraints/isic_900``, functional, shift and common), which differs from
-isic's only in the period and the two bounds, and in one line that the layout sessions alone read. Layout times the test
-controls free, so that the shift paths get hold repair, and at 1.111 ns the setup of ``scan_en`` and ``test_mode``
-into the 11,000 scan flops would then ask for 140 ps more than the 486 ps left after the port budget. Neither mode
-needs it, since the functional mode holds both low and the shift mode times them at 10 ns, so the grade's layout
-sessions leave their setup untimed and keep their hold timed. Sign-off never reads that line.
+The grade has its own constraint set (``constraints/isic_900``, functional, shift and common), which differs from isic's
+only in the period and the two bounds, and in one line that the layout sessions alone read. Layout times the test
+controls free, so that the shift paths get hold repair. At 1.111 ns the setup of ``scan_en`` into the 11,000 scan flops
+then missed by 114 ps at the first placement, because the scan-enable tree and the flops' setup take about 550 ps of the
+451 ps left after the port budget and the uncertainty. Neither mode needs that setup, since the functional mode holds
+both low and the shift mode times them at 10 ns, so the grade's layout sessions leave their setup untimed and keep their
+hold timed. Sign-off never reads that line.
 
 Settings
 ~~~~~~~~

@@ -20,8 +20,8 @@ if {![info exists ::env(ISIC_TEST_PINS_FREE)]} {
 } else {
   # Layout sessions only: the test controls' setup is not timed at the core period. In functional mode both are held
   # low (the case analysis above, which sign-off applies), and in shift mode, whose constraints sign-off times at
-  # 10 ns, each has 2 ns. At 1.111 ns their trees to the 11,000 scan flops would need 140 ps that neither mode asks
-  # for. Their hold stays timed, so the shift paths still get hold repair.
+  # 10 ns, each has 2 ns. At 1.111 ns the scan-enable tree to the 11,000 scan flops missed by 114 ps at the first
+  # placement, which neither mode asks for. Their hold stays timed, so the shift paths still get hold repair.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
