@@ -132,6 +132,67 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 63,806 (frozen), 64,266 (kit-updated), 64,287 (release 1.1)
      - 9,853 (frozen), 9,888 (kit-updated), 9,891 (release 1.1)
 
+   * - r12
+     - 7cae31c, the 900 MHz grade (isic_900), development build
+     - first placement of the grade at 1.111 ns
+     - -127.5
+     - -307,279
+     - +23.7
+     - not run
+     - not run
+     - 60,783
+     - 9,520
+   * - r12
+     - 7cae31c, the grade with the test controls' setup untimed in layout and release 1.1's pins
+     - detailed routing and fill
+     - +21.2
+     - 0
+     - +10.3
+     - 6 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 64,280
+     - 9,918
+   * - r13
+     - 509493f, release 1.2, clean make signoff and make release
+     - four builds to GDS and views, SIGNOFF PASS at isic, isic_eco and isic_reset_eco, SIGNOFF OPEN at isic_900
+     - +19.6 (frozen), +16.6 (kit-updated), +16.6 (release 1.1), +21.2 (grade, at 1.111 ns)
+     - 0
+     - +10.4 (frozen), +12.3 (kit-updated), +12.3 (release 1.1), +10.3 (grade)
+     - 3 gcell edges over the adjusted capacity (frozen build), 6 (grade), none short of tracks
+     - 0
+     - 63,806 (frozen), 64,266 (kit-updated), 64,287 (release 1.1), 64,280 (grade)
+     - 9,853 (frozen), 9,888 (kit-updated), 9,891 (release 1.1), 9,918 (grade)
+
+The 900 MHz grade
+-----------------
+
+Figures of the grade's build in run r13, from sign-off unless the row says otherwise. Power is at the typical corner on
+the sustained workload at 900 MHz, with both macro estimates (integration notes, "Power budget").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - isic_900
+   * - SLVT share (own check)
+     - 5.5% of the synthesized netlist (3,018 of 55,360), 8.5% of the final one (5,460 of 64,280)
+   * - Hold buffers (final layout, by name)
+     - 3,317, all RVT
+   * - Static IR drop
+     - VDD 2.40% (16.8 mV), VSS 1.90% (13.3 mV), both at the 32x46 register file
+   * - Utilization
+     - 53.33% at the start (synthesized cells and macros over the core), 57.05% placed
+   * - Cells
+     - 55,360 synthesized, 64,280 placed, 11,217 registers
+   * - Power by kind
+     - sequential 11.85 mW, combinational 5.73, clock network 5.02, macros by their Liberty 41.38 (estimate), macros by
+       the specification 24.00 (estimate), total 87.96, of which leakage 2.38
+   * - Power by unit (cells, macros by Liberty and by the specification)
+     - transform engine 47.16 mW, sample buffer 23.17, convolver 9.98, tone output 1.88, registers and ports 0.63,
+       sequencer 0.12, clock tree 5.01
+
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
-:doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`.
+:doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
+:doc:`r13_release_1_2`.
