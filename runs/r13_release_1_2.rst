@@ -100,7 +100,7 @@ Commit 721cecc later changed one comment in the grade's functional constraints. 
 development build to the same synthesized netlist and final DEF, byte for byte.
 
 CI (``.ci/run``) on a clean clone of 509493f with HOME unset passed all 21 steps at THREADS=3, with ``make signoff``
-running beside it, in about 30 min.
+running beside it, in about 30 min. On a clean clone of f68eece, alone at THREADS=8, it passed all 21 in 842 s.
 
 Not run or not checked
 ----------------------
