@@ -345,8 +345,8 @@ diff -ruN a/tb/isic_tb.sv b/tb/isic_tb.sv
 +    check_pass(symbols * 40000);
    endtask
  
-   // reg_clk edges from a read request to its acknowledge, the request raised with the end of a reset or from idle
-@@ -1412,7 +1706,7 @@
+   // The open edge of the register port (interface specification, "Register-port reset alone"). After a reset,
+@@ -1507,7 +1801,7 @@
      end
    endtask
  
@@ -355,7 +355,7 @@ diff -ruN a/tb/isic_tb.sv b/tb/isic_tb.sv
    task automatic run_reset_reg();
      logic [31:0] deadline;
      logic [31:0] value;
-@@ -1421,7 +1715,6 @@
+@@ -1516,7 +1810,6 @@
      reg_write(ADDR_DEADLINE, deadline);
      release_all();
      wait_cycles(200);
@@ -363,7 +363,7 @@ diff -ruN a/tb/isic_tb.sv b/tb/isic_tb.sv
      for (int offset = 0; offset < 16; offset++) begin
        fork
          reg_access(offset % 2, ADDR_DEADLINE, deadline, value, completed);
-@@ -1441,6 +1734,7 @@
+@@ -1536,6 +1829,7 @@
        fail("register-port resets did not land in mid-traffic");
      end
      check_pass(symbols * 40000);
@@ -371,7 +371,7 @@ diff -ruN a/tb/isic_tb.sv b/tb/isic_tb.sv
    endtask
  
    // both resets from random contents
-@@ -1735,7 +2029,7 @@
+@@ -1830,7 +2124,7 @@
        "errors": case_name = "errors";
        "deadline": case_name = "deadline";
        "backpressure": case_name = "long_only";
@@ -380,7 +380,7 @@ diff -ruN a/tb/isic_tb.sv b/tb/isic_tb.sv
        default: begin
          case_name = "first";
          fail($sformatf("unknown test %s", test));
-@@ -1753,7 +2047,8 @@
+@@ -1848,7 +2142,8 @@
      watchdog_cycles = 100000 + symbols * (test == "live" ? 40000 : 30000)
                        + (test inside {"reset_core", "gate_freeze", "order", "reset_both", "backpressure"}
                           ? symbols * 40000 + 80000 : 0)
@@ -390,7 +390,7 @@ diff -ruN a/tb/isic_tb.sv b/tb/isic_tb.sv
      if (errors != 0) begin
        $display("BENCH FAIL");
        $finish;
-@@ -1808,10 +2103,6 @@
+@@ -1903,10 +2198,6 @@
          end
          "reset_core": run_reset_core();
          "reset_reg": run_reset_reg();

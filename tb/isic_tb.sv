@@ -1371,14 +1371,67 @@ module isic_tb;
     wait_cycles(COMMIT_WAIT);
   endtask
 
-  // reg_clk edges from a read request to its acknowledge, the request raised with the end of a reset or from idle
-  task automatic timed_read(input bit after_reset, output int edges);
-    @(posedge reg_clk);
+  // The open edge of the register port (interface specification, "Register-port reset alone"). After a reset,
+  // reg_req is ignored up to the fourth rising edge of reg_clk at which reg_rst_n is high, and a request that is high
+  // at that edge is handled as one raised just before it. So with the core side idle, a read raised with the end of a
+  // reset is acknowledged exactly three reg_clk cycles later than the same read raised from idle at the clk phase at
+  // which it is handled: that of the third rising edge of reg_clk after the one it is raised with. The clk phase of a
+  // request is the time from the last rising edge of clk to the rising edge of reg_clk after which the request goes
+  // up, as a fraction of the clk period. The step measures both clock periods from their edges and finds every edge
+  // that it uses from them. Three reg_clk periods are 12.0 clk periods at 1.25 ns but 13.5 at 1.111 ns, so at 900 MHz
+  // the edge at which the request is handled meets clk about half a period away from the one it is raised with.
+  // Each pair first raises the tested read with the end of a reset, aimed to within OPEN_EDGE_AIM at one of
+  // OPEN_EDGE_PAIRS phases spread evenly from OPEN_EDGE_FIRST_PHASE, so that the pairs include phases half a clk
+  // period apart at any core period. It then raises the reference read from idle at the first reg_clk edge, after
+  // OPEN_EDGE_SETTLE_EDGES edges of idle, whose clk phase is within OPEN_EDGE_PHASE_TOLERANCE of a clk period (2.5 ps
+  // at 1.25 ns) of the phase at which the tested read is handled. The step fails if the aimed edge or the reference
+  // edge does not come within OPEN_EDGE_SEARCH_EDGES edges of reg_clk; the bench's reg_clk edges come to within the
+  // tolerance of any clk phase within 625 edges at 1.25 ns and within 280 at 1.111 ns.
+  localparam int OPEN_EDGE_PAIRS = 4;
+  localparam real OPEN_EDGE_FIRST_PHASE = 0.125;
+  localparam real OPEN_EDGE_AIM = 0.05;
+  localparam real OPEN_EDGE_PHASE_TOLERANCE = 0.002;
+  localparam int OPEN_EDGE_SETTLE_EDGES = 8;
+  localparam int OPEN_EDGE_SEARCH_EDGES = 2000;
+  localparam int OPEN_EDGE_HANDLED = 3;
+
+  // The clk phase of a time, from a rising edge of clk and the clk period
+  function automatic real clk_phase(input realtime at, input realtime clk_edge, input realtime clk_period);
+    real cycles;
+    cycles = (at - clk_edge) / clk_period;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // The distance between two clk phases, either way round, as a fraction of the clk period
+  function automatic real phase_distance(input real a, input real b);
+    real difference;
+    difference = a - b;
+    difference = difference - $floor(difference);
+    return difference > 0.5 ? 1.0 - difference : difference;
+  endfunction
+
+  // Waits for the first rising edge of reg_clk, after OPEN_EDGE_SETTLE_EDGES edges, such that the clk phase a time
+  // ahead of it is within tolerance of phase; found is low if no such edge comes within OPEN_EDGE_SEARCH_EDGES edges.
+  task automatic edge_at_phase(input real phase, input real tolerance, input realtime ahead, input realtime clk_edge,
+                               input realtime clk_period, output bit found);
+    found = 1'b0;
+    for (int searched = 1; searched <= OPEN_EDGE_SEARCH_EDGES && !found; searched++) begin
+      @(posedge reg_clk);
+      found = searched > OPEN_EDGE_SETTLE_EDGES
+              && phase_distance(clk_phase($realtime + ahead, clk_edge, clk_period), phase) <= tolerance;
+    end
+  endtask
+
+  // reg_clk edges from a read request to its acknowledge. The task starts at a rising edge of reg_clk. From idle the
+  // read is raised with that edge; after a reset, reg_rst_n falls just before the next edge and the read is raised
+  // with the end of the reset, REG_RESET_CYCLES edges later. request_edge is the time of the edge it is raised with.
+  task automatic timed_read(input bit after_reset, output int edges, output realtime request_edge);
     if (after_reset) begin
       #(2.0 * REG_HALF_NS - EDGE_LEAD_NS);
       reg_rst_n = 1'b0;
       repeat (REG_RESET_CYCLES) @(posedge reg_clk);
     end
+    request_edge = $realtime;
     #(DRIVE_NS);
     reg_rst_n = 1'b1;
     reg_we = 1'b0;
@@ -1398,17 +1451,59 @@ module isic_tb;
     end
   endtask
 
-  // The port opens at a fixed edge after a register-port reset, three cycles after an idle request would be taken.
+  // The port opens at a fixed edge after a register-port reset, three cycles after an idle request at the clk phase
+  // at which it is handled would be taken. Each pair prints the phases of the tested request, of the edge at which it
+  // is handled and of the reference read, and the edges that each read took.
   task automatic reg_reset_open_edge();
+    realtime clk_edge;
+    realtime clk_period;
+    realtime reg_edge;
+    realtime reg_period;
+    realtime request_edge;
+    real aim;
+    real phase;
+    real handled_phase;
+    real reference_phase;
     int idle_edges;
     int reset_edges;
-    timed_read(0, idle_edges);
-    timed_read(1, reset_edges);
-    $display("read from idle: %0d edges, read raised with the end of a register-port reset: %0d edges", idle_edges,
-             reset_edges);
-    if (reset_edges != idle_edges + 3) begin
-      fail($sformatf("read raised with the end of a register-port reset took %0d edges, expected %0d", reset_edges,
-                     idle_edges + 3));
+    bit found;
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - clk_edge;
+    @(posedge reg_clk);
+    reg_edge = $realtime;
+    @(posedge reg_clk);
+    reg_period = $realtime - reg_edge;
+    $display("open edge: clk period %.3f ns, reg_clk period %.3f ns", clk_period, reg_period);
+    for (int pair = 0; pair < OPEN_EDGE_PAIRS; pair++) begin
+      // the tested read, started at an edge whose request edge comes at the aimed phase
+      aim = OPEN_EDGE_FIRST_PHASE + real'(pair) / real'(OPEN_EDGE_PAIRS);
+      edge_at_phase(aim, OPEN_EDGE_AIM, REG_RESET_CYCLES * reg_period, clk_edge, clk_period, found);
+      if (!found) begin
+        fail($sformatf("no reg_clk edge within %0d edges starts a read after a reset at clk phase %.3f",
+                       OPEN_EDGE_SEARCH_EDGES, aim));
+        continue;
+      end
+      timed_read(1, reset_edges, request_edge);
+      phase = clk_phase(request_edge, clk_edge, clk_period);
+      handled_phase = clk_phase(request_edge + OPEN_EDGE_HANDLED * reg_period, clk_edge, clk_period);
+      // the reference read from idle, at the first edge with the phase at which the tested read is handled
+      edge_at_phase(handled_phase, OPEN_EDGE_PHASE_TOLERANCE, 0.0, clk_edge, clk_period, found);
+      if (!found) begin
+        fail($sformatf("no reg_clk edge within %0d edges has the clk phase %.4f of the read after a reset",
+                       OPEN_EDGE_SEARCH_EDGES, handled_phase));
+        continue;
+      end
+      timed_read(0, idle_edges, request_edge);
+      reference_phase = clk_phase(request_edge, clk_edge, clk_period);
+      $display("open edge: read raised with the end of a register-port reset at clk phase %.4f, handled at %.4f, %s",
+               phase, handled_phase, $sformatf("read from idle at %.4f: %0d edges from idle, %0d after the reset",
+                                               reference_phase, idle_edges, reset_edges));
+      if (reset_edges != idle_edges + 3) begin
+        fail($sformatf("read raised with the end of a register-port reset at clk phase %.4f took %0d edges, %s %0d",
+                       phase, reset_edges, "expected", idle_edges + 3));
+      end
     end
   endtask
 
