@@ -273,6 +273,7 @@ signoff:
 	$(MAKE) power-by-unit || status=1; \
 	$(MAKE) power-by-unit BUILD=$(ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_eco || status=1; \
 	$(MAKE) reset-eco-checks || status=1; \
+	$(MAKE) open-edge-mutants || status=1; \
 	$(MAKE) timing-paths BUILD=$(RESET_ECO_BUILD) SPEF_DIR=build/signoff/isic_reset_eco/parasitics || status=1; \
 	$(MAKE) power-by-unit BUILD=$(RESET_ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_reset_eco || status=1; \
 	$(MAKE) grade-checks || status=1; \
@@ -448,6 +449,11 @@ $(RESET_ECO_SOURCE)/patched.done: $(RESET_ECO_SOURCE).key
 
 $(RESET_ECO_BUILD)/synth.v: $(RESET_ECO_SOURCE)/patched.done FORCE
 	$(MAKE) BUILD=$(RESET_ECO_BUILD) RTL_FILES="$(RESET_ECO_RTL)" synth
+
+# The reset_reg run's open-edge step against the hand-made mutants of tests/mutants, on the patched copy
+.PHONY: open-edge-mutants
+open-edge-mutants: $(RESET_ECO_SOURCE)/patched.done
+	scripts/open_edge_mutants.sh $(RESET_ECO_SOURCE)
 
 # The ECO stage
 # The changed cones come from comparing the patched synthesis with the frozen one, in the register port only.
