@@ -231,7 +231,8 @@ The specification's section "Speed grade at 900 MHz" was reviewed against the re
 records and scripts and the sign-off command's checks, by reading only, for faults against the budgets. The port
 budgets at the new period, the spread of the port registers, the crossing bounds, hold at the fast corner, scan shift
 and the SLVT limit held. The static IR drop was recomputed at about 2.44% at the worst node, under the limit. The four
-faults below were fixed in the plan.
+faults G1 to G4 below were fixed in the plan. G5, a fault of the testbench that the grade's first sign-off showed, was
+fixed in release 1.2's test correction (run r14).
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +275,21 @@ faults below were fixed in the plan.
      - Minor
      - The budget stays 0.625 ns. Only the core period and the longest crossing bound change.
      - Locked limits of isic_900; sign-off's sdc check
+   * - G5
+     - The testbench's reset_reg run timed the port's open edge by taking a read from idle nine ``reg_clk`` periods
+       before a read raised with the end of a register-port reset, and expected exactly three edges more. With the
+       bench's 5.002 ns ``reg_clk`` that offset is 36.01 ``clk`` periods at 1.25 ns but 40.52 at 1.111 ns, so at
+       900 MHz the two requests met opposite phases of ``clk`` and the step failed on the grade (run r12). It also
+       checked one phase only. A reference read at the tested request's own phase fails too at 1.111 ns, by one edge
+       either way at every phase (run r14): the read after the reset is handled as one raised just before the fourth
+       edge, and the third edge, whose phase it then takes, is 13.5 ``clk`` periods later.
+     - Serious
+     - The step measures both clock periods from their edges, raises the read after a reset at four ``clk`` phases a
+       quarter period apart, and raises each reference read from idle at the first ``reg_clk`` edge within 0.2% of a
+       ``clk`` period of the phase at which the read after the reset is handled; it fails if no such edge comes within
+       2,000 edges. The expectation stays exactly three edges more, and each pair is printed. Nothing else in the
+       bench changes, and release 1.1's test patch follows in its context only. The interface specification's example
+       in "Register-port reset alone" names the phase.
+     - Run r14: bench of all four levels; gate simulation, coverage and mutants of isic_900; coverage and mutants of
+       isic_reset_eco; two register-side mutants that open the port one edge early and one edge late fail the step at
+       1.25 and 1.111 ns

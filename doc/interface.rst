@@ -490,8 +490,14 @@ acknowledge can be late by the rest of an access that was in flight.
 
 After a reset of at least the minimum length, ``reg_req`` is ignored up to the fourth rising edge of ``reg_clk`` at
 which ``reg_rst_n`` is high. A request that is high at that edge is handled as one raised just before it. For example,
-with the core side idle, a read raised in the cycle in which ``reg_rst_n`` rises takes exactly three ``reg_clk``
-cycles longer to be acknowledged than the same read raised from idle at the same phase of ``clk``.
+with the core side idle, a read raised in the cycle in which ``reg_rst_n`` rises is acknowledged at the same edge as
+the same read raised from idle just before that fourth edge. It therefore takes exactly three ``reg_clk`` cycles longer
+than a read from idle raised at the phase of ``clk`` of the third rising edge after the one it was raised with. How far
+that phase lies from the first edge's follows from the two clock periods: three periods of a 5.002 ns ``reg_clk`` are
+12.0 ``clk`` periods at 800 MHz, so the two phases are within 6 ps, but 13.5 at 900 MHz, half a period apart. A read
+from idle raised at the first edge's own phase can then take one edge more or one edge less than one raised at the
+third edge's, because a read through the two synchronizers takes one edge more at some phases of ``clk`` than at
+others.
 
 Both resets
 ~~~~~~~~~~~
@@ -550,7 +556,8 @@ request, so a stale acknowledge can never answer it.
        twiddle commit can hold the old access for up to 256 ``clk`` cycles.
    * - Register-port reset with the core side idle
      - A read raised in the cycle in which ``reg_rst_n`` rises is acknowledged exactly three ``reg_clk`` cycles later
-       than the same read raised from idle, as in the earlier builds.
+       than the same read raised from idle at the phase of ``clk`` at which it is handled, as in the earlier builds
+       (see "Register-port reset alone").
    * - Core reset alone
      - As specified in "Core reset alone" and "An access that meets a core reset". The busy level falls with the
        acknowledge at the first edge of the synchronized reset. A register side that still waits keeps its request

@@ -926,7 +926,9 @@ listed in ``tb/runs.txt``, and some runs therefore hold more than one phase.
      - first
      - A register-port reset in each of 16 cycles of an access, and one-cycle pulses, in mid-traffic. A twiddle word
        rewritten with its own value while a register-port reset meets the commit of its high half, and the
-       ``reg_clk`` edge at which the port takes its first request after a reset.
+       ``reg_clk`` edge at which the port takes its first request after a reset: a read raised with the end of a
+       reset, at four ``clk`` phases a quarter period apart, takes exactly three edges more than a read from idle
+       raised at the ``clk`` phase at which it is handled (interface specification, "Register-port reset alone").
    * - reset_both, seed 7
      - first
      - Both resets together, twice, after random register writes.
