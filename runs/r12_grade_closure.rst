@@ -114,7 +114,10 @@ clk period later)::
   idle read:  5 edges at phase 0.069, 5 at 0.087, 6 at 0.608, 5 at 0.128
   reset read: 9 edges at phase 0.146, 8 at 0.693, 9 at 0.236
 
-At equal request phases every reset read takes three edges more than the idle one, as specified. The grade's RTL is
+At equal request phases every reset read takes three edges more than the idle one, as specified. (Correction, run
+r14: the phases above are those of the edge nine periods before each reset read's request, not of the request. At the
+request's own phase a read after a reset takes two or four edges more at 1.111 ns; it takes exactly three more than a
+read from idle at the phase of its third edge, where the interface specification's rule makes it handled.) The grade's RTL is
 release 1.1's, which passes the same step at 1.25 ns, so the cause is the step's reference read, which the grade cannot
 change. The four checks stay open in signoff/pending until the locked test takes its reference at the same phase.
 Coverage and mutants need every run to pass, so neither was measured on the grade. Their figures at 1.25 ns on the

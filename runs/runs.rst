@@ -162,6 +162,17 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 63,806 (frozen), 64,266 (kit-updated), 64,287 (release 1.1), 64,280 (grade)
      - 9,853 (frozen), 9,888 (kit-updated), 9,891 (release 1.1), 9,918 (grade)
+   * - r14
+     - d386e2d, release 1.2's test correction
+     - four builds rebuilt to GDS and views in an empty build folder, netlists and DEFs byte for byte as in r13;
+       sign-off's function checks only (bench at all four levels, gate simulation, coverage and mutants of the grade)
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
 
 The 900 MHz grade
 -----------------
@@ -195,4 +206,4 @@ the sustained workload at 900 MHz, with both macro estimates (integration notes,
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
-:doc:`r13_release_1_2`.
+:doc:`r13_release_1_2`, :doc:`r14_test_correction`.

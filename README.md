@@ -17,6 +17,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+**Release 1.2's test correction** (run r14) corrects the testbench step that held the 900 MHz grade open. The
+reset_reg run's open-edge step now raises the read after a register-port reset at four phases of clk, a quarter
+period apart, and compares each with a read from idle raised at the clk phase at which the read after the reset is
+handled, that of the third reg_clk edge after its own, as the interface specification's section "Register-port reset
+alone" now states. With that step, the grade's function checks pass at 1.111 ns: sign-off's bench on its RTL, gate
+simulation on its synthesized and final netlists, coverage (98.0% of lines, 96.9% of branches) and mutants (26 of 30,
+20 of 20 in control), and its four pending rows are gone. The three released levels pass bench with the changed step,
+and release 1.1's coverage and mutant figures are unchanged. Two hand-made mutants of the register side that open the
+port one edge early and one edge late fail the step at 1.25 and 1.111 ns (`make open-edge-mutants`). Release 1.2
+still waits for its clean `make signoff` and `make release`, which alone can sign the grade off.
+
 **Release 1.2** is commit 509493f, and the commits after it change only records, documents and one comment in the
 grade's constraints, after which the grade rebuilt to the same netlist and layout. It adds the 900 MHz grade
 `isic_900`, which is not signed off yet. It is release 1.1's patched RTL, built anew from synthesis at 1.111 ns on the
@@ -27,8 +38,8 @@ and `SIGNOFF OPEN` at the grade, whose layout passes every check of timing, layo
 +15.3 ps at SS, hold +9.7 ps at FF, static drop 2.40%, SLVT 8.5% of cells. What stays open is one step of the locked
 testbench. Its reset_reg run compares a read raised with the end of a register-port reset with a read from idle that,
 at 1.111 ns, meets the opposite phase of clk, so it counts one edge too many although each read is as the interface
-specification states (run r12). That fails bench and gatesim on the grade, and leaves coverage and mutants unmeasured
-there, as four rows in [signoff/pending](signoff/pending). `make release` passed the release bars at the three
+specification states (run r12). That failed bench and gatesim on the grade, and left coverage and mutants unmeasured
+there, as four rows in signoff/pending, which run r14 removed. `make release` passed the release bars at the three
 released levels and fails at the grade on those open items. The grade's own checks (scan shift, four-state, SLVT
 share, accumulator loop, banned cells, floorplan against release 1.1, equivalence of its synthesis and final netlist
 with its RTL) all pass.
@@ -55,7 +66,7 @@ Its RTL and testbench changes are patches in [eco/](eco/) that make applies to a
 flops and 22 gates added beside the register port, four gates removed, every other cell in place, and no timing
 repair needed. New cells stand in the base layers, so it is not a metal-only ECO (the base has no spare cells).
 
-Besides the grade's four rows, what stays open is listed in [signoff/pending](signoff/pending) as two items of the
+What stays open is listed in [signoff/pending](signoff/pending) as two items of the
 project's own that sign-off does not judge. The first is the design miss `reg_reset_commit` of the frozen and
 kit-updated builds, which release 1.1 fixes. The testbench run that shows it on those builds is kept and listed in
 tb/misses.txt. The second is three gcell edges that exceed the global router's capacity after the flow's layer
@@ -63,7 +74,8 @@ adjustments by one track each, all with free tracks (run r05), and six such edge
 of release 1.1 also found that overlapping resets must release `rst_n` no earlier than `reg_rst_n`, which the
 interface specification now requires of all builds (design review, rows E4 and E5).
 
-The mutants check passes on sign-off's draw with 26 of 30 and 20 of 20 at every level, at its bar in all modules. On
+The mutants check passes on sign-off's draw with 26 of 30 and 20 of 20 at every level, at its bar in all modules (at
+the grade in run r14). On
 four more draws (seeds 1 to 4) it gives 26, 26, 27 and 27 of 30 and 20, 16, 19 and 20 of 20, on the released and on
 the patched RTL alike. No draw placed a mutant in the new logic of release 1.1, which hand-made mutants test instead.
 Every survivor is argued equivalent in the specification's Verification section, which has the tables of draws, so
@@ -93,7 +105,7 @@ against the same limits with the core period and the longest crossing bound at 1
 | placed cells | about 50,000 | 63,806 (table by unit in the specification) | 64,266 | 64,287 | 64,280 | sign-off placement |
 | DRC, LVS, routing | no class beyond a stock block's; clean | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | sign-off drc, lvs, routing |
 | equivalence | netlist equal to the RTL | pass | pass | pass, final netlist proved equal to the patched RTL | pass, synthesis and final netlist proved equal to its RTL | sign-off equiv, rtl; own equivalence runs |
-| register-port reset with a commit waiting | an access in the first cycle after each reset is handled correctly | miss (reg_reset_commit) | miss (reg_reset_commit) | pass: reset_reg with the commit sweep on the patched RTL, synthesis and final netlist | open: reset_reg stops at the locked open-edge step (pending); the rest passes on the RTL in a probe | testbench; sign-off bench and gatesim; run r12 |
+| register-port reset with a commit waiting | an access in the first cycle after each reset is handled correctly | miss (reg_reset_commit) | miss (reg_reset_commit) | pass: reset_reg with the commit sweep on the patched RTL, synthesis and final netlist | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist at 1.111 ns (run r14) | testbench; sign-off bench and gatesim; runs r13 and r14 |
 | scan | every chain shifts | 8 chains pass | 8 chains pass | 8 chains pass, chain 3 of 1,591 and chain 7 of 85 flops | 8 chains pass, release 1.1's lengths | own scan shift on the final netlist |
 | banned cells | none in the ECO builds | 0 | 0 | 0 | 0 (synthesis, netlist, layout) | own banned-cell check |
 | wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | 108.3 pF | 109.7 pF (updated kit) | sign-off parasitics at SS |
@@ -123,7 +135,9 @@ the grade, checks its constraints, macros and supplies, and runs sign-off's earl
 chain, SLVT share, accumulator loop, equivalence, four-state, banned cells, the worst-path and clock-tree reports and
 the power by unit of each ECO build). For release 1.1 these are the floorplan and chain checks on its final DEF, the
 scan shift and four-state runs on its final netlist, the banned-cell check on its synthesis and layout, and the
-equivalence of its synthesis and of its final netlist with the patched RTL (`make reset-eco-checks`). The grade gets
+equivalence of its synthesis and of its final netlist with the patched RTL (`make reset-eco-checks`), and the
+reset_reg run's open-edge step against two hand-made register-side mutants at 1.25 and 1.111 ns, each of which must
+fail it while the patched copy passes (`make open-edge-mutants`). The grade gets
 the same checks, the SLVT share of its synthesized and final netlists, the accumulator loop at 1.111 ns, and the
 floorplan check against release 1.1's layout, also on a copy with the outline moved, where it must fail
 (`make grade-checks`). `make release` then runs `signoff run --release` on the four levels, the release bars, under
