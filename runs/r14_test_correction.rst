@@ -285,6 +285,12 @@ and bench_loop_cycles came out at 2, 16,287 and 16,310 at every level, as in run
 the same at ``isic_reset_eco``. At both levels and every seed the survivors are those of the specification's tables of
 draws (section "Mutant draws"), so its arguments stand as written.
 
+CI
+--
+
+The README's test command passed 21 of 21 steps with HOME unset, at 8 threads, on a clean clone of ca7ca41 in 980 s.
+Its grade_function step runs sign-off's lock, design and bench checks on the grade's source copy, as before.
+
 What is left
 ------------
 
