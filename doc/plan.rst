@@ -1053,6 +1053,43 @@ the hand-made mutants of the reset_reg sweep above instead: the busy term remove
 place, the busy level never set, never cleared or without a reset. Each fails reset_reg, and the last two also fail
 other runs.
 
+The 900 MHz grade (level ``isic_900``) takes release 1.1's patched copy unchanged, with the corrected open-edge step
+of the reset_reg run. The same five draws were run on it in run r15: the default draw by ``make signoff``, and seeds 1
+to 4 each with its own output folder, on the RTL and testbench of commit 134a2e8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Draw
+     - All, of 30 (bar 26)
+     - Control, of 20 (bar 14)
+     - Survivors and how each was settled
+   * - default
+     - 26
+     - 20
+     - 9, 17, 24, 29, the same mutants as in the first table, argued equivalent below.
+   * - seed 1
+     - 26
+     - 20
+     - 1, 13, 16, 29, as above.
+   * - seed 2
+     - 26
+     - 16
+     - 6, 15, 16, 29, 97, 102, 103, 105, as above.
+   * - seed 3
+     - 27
+     - 19
+     - 11, 19, 29, 109, as above.
+   * - seed 4
+     - 27
+     - 20
+     - 8, 22, 25, as above.
+
+The RTL is release 1.1's, and each of seeds 1 to 4 drew the same mutants with the same verdicts as on release 1.1's
+patched copy in run r14 (their mutant lists compared line by line, with only the testbench run that caught a mutant
+differing). No draw is below the bar, and no new survivor needs an argument.
+
 The default draw and the draws of seeds 1 and 2 reach the bar over all modules with no margin, because four of the
 survivors of each are argued equivalent below; no further test can catch them. Mutant 94 of seed 4 makes the flag toggle
 in every cycle in which nothing sets it, so the FFT of a symbol in sample slot 1 can start one cycle late. A corrected

@@ -173,11 +173,23 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - as r13
      - as r13
      - as r13
+   * - r15
+     - 134a2e8, release 1.2 signed off, clean make signoff and make release
+     - four builds to GDS and views in an empty build folder, netlists and DEFs byte for byte as in r13; SIGNOFF PASS
+       at all four levels; make release PASS at all four levels
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
 
 The 900 MHz grade
 -----------------
 
-Figures of the grade's build in run r13, from sign-off unless the row says otherwise. Power is at the typical corner on
+Figures of the grade's build in runs r13 and r15, which gave the same figures from the same layout, from sign-off
+unless the row says otherwise. Power is at the typical corner on
 the sustained workload at 900 MHz, with both macro estimates (integration notes, "Power budget").
 
 .. list-table::
@@ -206,4 +218,4 @@ the sustained workload at 900 MHz, with both macro estimates (integration notes,
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
-:doc:`r13_release_1_2`, :doc:`r14_test_correction`.
+:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`.
