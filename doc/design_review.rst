@@ -232,7 +232,7 @@ records and scripts and the sign-off command's checks, by reading only, for faul
 budgets at the new period, the spread of the port registers, the crossing bounds, hold at the fast corner, scan shift
 and the SLVT limit held. The static IR drop was recomputed at about 2.44% at the worst node, under the limit. The four
 faults G1 to G4 below were fixed in the plan. G5, a fault of the testbench that the grade's first sign-off showed, was
-fixed in release 1.2's test correction (run r14).
+fixed in release 1.2's test correction (run r14) and signed off with the grade in run r15.
 
 .. list-table::
    :header-rows: 1
@@ -292,4 +292,5 @@ fixed in release 1.2's test correction (run r14).
        in "Register-port reset alone" names the phase.
      - Run r14: bench of all four levels; gate simulation, coverage and mutants of isic_900; coverage and mutants of
        isic_reset_eco; two register-side mutants that open the port one edge early and one edge late fail the step at
-       1.25 and 1.111 ns
+       1.25 and 1.111 ns. Run r15: ``make signoff`` and ``make release`` of release 1.2 from a clean checkout, with
+       bench and gate simulation passing at all four levels and the two mutants failing the step again

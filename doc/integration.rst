@@ -436,10 +436,11 @@ The 900 MHz grade
 -----------------
 
 Release 1.2 adds ``isic_900``, a grade of release 1.1 timed at 900 MHz (specification, section "Speed grade at 900
-MHz"). A top whose ``clk`` runs at 900 MHz takes this build; at 800 MHz it takes release 1.1. The grade is not signed
-off yet. Its first sign-off (run r13) left four items open, all from one step of the testbench that compared two reads
-at opposite phases of clk at this period (run r12). With that step corrected, its bench, gate simulation, coverage and
-mutants pass at 1.111 ns (run r14), and the grade waits for the clean sign-off and release run of release 1.2.
+MHz"). A top whose ``clk`` runs at 900 MHz (1.111 ns) takes this build; a top whose ``clk`` runs at 800 MHz (1.25 ns)
+takes release 1.1 (``isic_reset_eco``). The grade is signed off: ``make signoff`` and ``make release`` from a fresh
+clone of 134a2e8 with an empty build folder gave ``SIGNOFF PASS`` at it and at the three other levels (run r15). Its
+first sign-off (run r13) had left four items open, all from one step of the testbench that compared two reads at
+opposite phases of clk at this period (run r12), which run r14 corrected.
 
 The grade shares with release 1.1 everything that the top sees outside the timing views. The function is the same
 cycle for cycle at every port, since the RTL is release 1.1's patched copy, and the outline, pins, pin order, macro
@@ -449,7 +450,8 @@ LEF that ``make grade-views`` writes equals release 1.1's byte for byte, and so 
 have release 1.1's lengths and output polarities. Power and ground come from the same bump array.
 
 What differs is the inside, which was synthesized, placed and routed anew. The top must take the grade's own timing
-views, SPEF and constraints, written at 1.111 ns with the updated kit. The figures below come from run r13:
+views, SPEF and constraints, written at 1.111 ns with the updated kit. The figures below come from run r15, and those
+of release 1.1 equal runs r11 and r13:
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +493,7 @@ leakage at the typical corner rose by 0.04 mW with the SLVT cells, and a chip bu
 the kit's own data. By kind and by unit, from ``make grade-power-by-unit``:
 
 .. Made by scripts/power_by_unit.py from the sign-off power check of the 900 MHz grade in run r13 (build/signoff/isic_900).
+   Its output in run r15 is the same line for line.
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +604,9 @@ same outline, pins, pin order, macro placement and power grid. ``make gds`` writ
    * - SDC
      - ``isic_func.sdc``, ``isic_shift.sdc``
      - Stand-alone constraints for the ``func`` and ``shift`` modes
+   * - DEF
+     - ``final.def``
+     - Routed layout in DEF, in the build folder beside the GDS, as sign-off read it
    * - Pin order
      - ``isic_pin_order.csv``
      - Pin order along each edge, as above
@@ -627,3 +633,16 @@ optimistic. The top must not write models from these files as they are.
 The kit update raises wire capacitance 12% on M1 to M3 and 6% on M4 to M7. The timing models and SPEF of the
 kit-updated build and of release 1.1 are written with the updated kit's cell Liberty, extraction rules and layer RC, so
 the top uses them with those builds only. Release 1.1's pin order file is the same as the other two builds'.
+
+The grade's views
+~~~~~~~~~~~~~~~~~
+
+The 900 MHz grade's views were made by ``make signoff`` in run r15 (``make grade-gds`` and ``make grade-views``, on
+a fresh clone of 134a2e8 with an empty build folder), from the layout that sign-off passed there. They are in
+``build/isic_900``: ``final.gds``, ``final.def`` and, in ``views``, ``isic.v``, ``isic.lef``, ``isic_slow.lib``,
+``isic_typical.lib``, ``isic_fast.lib``, ``isic_slow.spef``, ``isic_typical.spef``, ``isic_fast.spef``,
+``isic_func.sdc``, ``isic_shift.sdc`` and ``isic_pin_order.csv``. The timing models, SPEF and SDC are at 1.111 ns
+with the updated kit's cell Liberty, extraction rules and layer RC, each model and SPEF written in a session of its
+own corner. ``isic.lef`` and ``isic_pin_order.csv`` are byte for byte release 1.1's of the same run, so the top's
+floorplan and routing to the block serve both; only the timing views, SPEF, SDC, netlist, DEF and GDS differ. The
+top takes the grade's set for a 900 MHz ``clk`` and release 1.1's for 800 MHz, never a mix of the two.
