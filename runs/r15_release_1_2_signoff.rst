@@ -217,6 +217,9 @@ of seeds 1 to 4 was compared line by line with that draw's list on release 1.1's
 mutants with the same verdicts, and only the testbench run named as catching some mutants differs. No draw is below
 the bar, and every survivor is one that the specification's Verification section already argues equivalent.
 
+CI (``.ci/run``) on a clean clone of 4476ddb, the commit of these records, with HOME unset and THREADS=8, passed all
+21 steps in 1,005 s.
+
 Not run or not checked
 ----------------------
 
