@@ -107,3 +107,14 @@ define run_four_state_netlist
 	  status=$$?; grep -E 'XCHECK|unknown' four_state.log | head -n 10; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' four_state.log
 endef
+
+# Synthesis of the area-reduced derivative: release 1.1's patched copy, with the released constraints at 1.25 ns, the
+# kit copy's cell Liberty and the kit copy's wire values, by the grade's script, which takes them as settings
+define run_compact_synthesis
+	mkdir -p $(COMPACT_BUILD)
+	ISIC_SDC=$(abspath constraints/isic_func.sdc) ISIC_KIT_LIB_DIR=$(abspath $(KIT_ECO)/lib) \
+	ISIC_KIT_LAYER_RC=$(abspath $(KIT_ECO)/setRC.tcl) \
+	gatesyn --run-record $(COMPACT_BUILD)/synth.run.json tools/synth_grade.tcl $(COMPACT_BUILD) $(THREADS) $(COMPACT_RTL) \
+	  > $(COMPACT_BUILD)/synth.log 2>&1 || { tail -n 30 $(COMPACT_BUILD)/synth.log; exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(COMPACT_BUILD)/synth.log || true
+endef
