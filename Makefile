@@ -29,6 +29,16 @@ export ISIC_SDC = $(abspath constraints/isic_900/isic_func.sdc)
 export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
 export ISIC_SOURCE_DIR = $(abspath $(GRADE_BUILD)/src)
 endif
+# The area-reduced derivative (section "Area-reduced derivative" below) likewise builds in its own folder, where a make
+# call takes its stage scripts and the kit copy, with the released constraints at 1.25 ns.
+COMPACT_BUILD ?= build/isic_compact
+ifeq ($(abspath $(COMPACT_BUILD)),$(abspath $(BUILD)))
+COMPACT_MODE := 1
+STAGE_DIR = flow/isic_compact
+LAYOUT_SETTINGS = flow/settings.tcl flow/isic_compact/settings.tcl $(KIT_ECO)/kit_update.txt doc/isic_pin_order.csv
+LAYOUT_SDC = constraints/isic_compact/isic_func_layout.sdc constraints/isic_func.sdc constraints/isic_common.sdc
+export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
+endif
 
 # Content keys
 # A stage runs again when the hash of its inputs, its own recipe or the tool versions change, not when a
@@ -44,8 +54,9 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/isic_func.sdc constraints/isic_common.sdc
 
 .PHONY: synth slvt-share acc-loop
-# The grade's synthesis has a rule of its own, in its section.
+# The grade's and the derivative's synthesis have rules of their own, in their sections.
 ifndef GRADE_MODE
+ifndef COMPACT_MODE
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.key: FORCE
@@ -53,6 +64,7 @@ $(BUILD)/synth.key: FORCE
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	$(run_synthesis)
+endif
 endif
 
 slvt-share: $(BUILD)/synth.v
@@ -249,18 +261,20 @@ views-reset-eco:
 pin-order:
 	python3 scripts/pin_order.py $(BUILD)/final.def -o doc/isic_pin_order.csv --rst doc/integration.rst
 
-# The four builds from the sources to GDS and their views, then sign-off of the four levels with the figures
+# The five builds from the sources to GDS and their views, then sign-off of the five levels with the figures
 # recorded, and the project's own checks
 signoff:
 	$(MAKE) gds views
 	$(MAKE) eco-gds views-eco
 	$(MAKE) reset-eco-gds views-reset-eco
 	$(MAKE) grade-gds grade-views
+	$(MAKE) compact-gds compact-views
 	@status=0; \
 	signoff run signoff/isic.toml --record || status=1; \
 	signoff run signoff/isic_eco.toml --record || status=1; \
 	signoff run signoff/isic_reset_eco.toml --record || status=1; \
 	signoff run signoff/isic_900.toml --record || status=1; \
+	signoff run signoff/isic_compact.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	$(MAKE) slvt-share || status=1; \
@@ -279,10 +293,13 @@ signoff:
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) grade-timing-paths || status=1; \
 	$(MAKE) grade-power-by-unit || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	$(MAKE) compact-timing-paths || status=1; \
+	$(MAKE) compact-power-by-unit || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
-# The release bars on the four levels, after make signoff has built and recorded them. A release run compares its
+# The release bars on the five levels, after make signoff has built and recorded them. A release run compares its
 # figures with runs/signoff.csv, so it can't also record them.
 .PHONY: release
 release:
@@ -291,6 +308,7 @@ release:
 	signoff run signoff/isic_eco.toml --release || status=1; \
 	signoff run signoff/isic_reset_eco.toml --release || status=1; \
 	signoff run signoff/isic_900.toml --release || status=1; \
+	signoff run signoff/isic_compact.toml --release || status=1; \
 	if [ $$status -ne 0 ]; then echo "make release: FAIL"; fi; \
 	exit $$status
 
@@ -681,4 +699,153 @@ grade-timing-paths:
 
 grade-power-by-unit:
 	$(MAKE) power-by-unit BUILD=$(GRADE_BUILD) SIGNOFF_RUN=build/signoff/isic_900 POWER_LIMITS=signoff/isic_900.limits.toml
+endif
+
+#### Area-reduced derivative (release 1.3)
+# isic_compact is release 1.1's patched copy of the RTL (the copy of the register-port ECO's build) built anew from
+# synthesis at 1.25 ns on the updated kit copy, on a die 18% smaller than release 1.1's, in its own folder, with its
+# own layout settings and floorplan steps (flow/isic_compact) and the released constraints. A make call whose BUILD is
+# its folder runs the generic stage rules with those settings.
+
+COMPACT_SOURCE = $(RESET_ECO_SOURCE)
+COMPACT_RTL := $(RESET_ECO_RTL)
+COMPACT_SDC = constraints/isic_func.sdc constraints/isic_shift.sdc constraints/isic_common.sdc
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_BUILD) RTL_FILES="$(COMPACT_RTL)"
+# Any further patch of the derivative's own, applied over release 1.1's copy in name order; none is planned.
+COMPACT_PATCHES = $(sort $(wildcard eco/isic_compact/*.patch))
+
+.PHONY: compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-gds \
+  compact-views compact-checks compact-equivalence compact-slvt compact-acc-loop compact-floorplan-check \
+  compact-floorplan-moved compact-scan compact-four-state compact-banned compact-picture compact-early compact-check-placed \
+  compact-timing-paths compact-power-by-unit compact-pin-order-changed
+
+ifndef COMPACT_MODE
+compact-source: $(COMPACT_SOURCE)/patched.done
+	@test -z "$(COMPACT_PATCHES)" || { echo "compact-source: patches of the derivative are not applied by this rule: $(COMPACT_PATCHES)"; exit 1; }
+compact-synth: $(COMPACT_BUILD)/synth.v
+
+$(COMPACT_BUILD)/synth.key: $(COMPACT_SOURCE)/patched.done $(KIT_ECO)/kit_update.txt FORCE
+	$(call content_key,$(COMPACT_RTL) tools/synth_grade.tcl $(COMPACT_SDC) $(KIT_ECO)/kit_update.txt,$(value run_compact_synthesis))
+
+$(COMPACT_BUILD)/synth.v: $(COMPACT_BUILD)/synth.key
+	$(run_compact_synthesis)
+
+# Layout stages, by the generic rules with the derivative's settings
+compact-floorplan compact-place compact-cts compact-route compact-final compact-gds: compact-%: $(COMPACT_BUILD)/synth.v
+	$(COMPACT_MAKE) $*
+
+# Views with the kit copy's Liberty, extraction rules and layer values, as release 1.1's
+compact-views: $(COMPACT_BUILD)/synth.v
+	$(COMPACT_MAKE) ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
+	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
+
+# The derivative's layout picture, from its final DEF, and its copy in doc/
+compact-picture: $(COMPACT_BUILD)/synth.v
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/final.png
+	cp $(COMPACT_BUILD)/final.png doc/isic_compact_layout.png
+
+compact-early: $(COMPACT_BUILD)/synth.v
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/place.def
+	signoff run signoff/isic_compact.toml -j $(THREADS) --early $(COMPACT_BUILD)/place.def --out build/signoff/isic_compact_early
+
+compact-check-placed: $(COMPACT_BUILD)/synth.v
+	$(COMPACT_MAKE) check-placed
+
+# Own checks of the derivative
+compact-checks:
+	@status=0; \
+	$(MAKE) compact-floorplan-check || status=1; \
+	$(MAKE) compact-floorplan-moved || status=1; \
+	$(MAKE) compact-pin-order-changed || status=1; \
+	$(MAKE) compact-scan || status=1; \
+	$(MAKE) compact-four-state || status=1; \
+	$(MAKE) compact-slvt || status=1; \
+	$(MAKE) compact-acc-loop || status=1; \
+	$(MAKE) compact-banned || status=1; \
+	$(MAKE) compact-equivalence || status=1; \
+	exit $$status
+
+# Equivalence of the synthesis and of the final netlist with release 1.1's patched RTL
+compact-equivalence: $(COMPACT_BUILD)/final_equivalence.pass
+	$(COMPACT_MAKE) equivalence
+
+$(COMPACT_BUILD)/final_equivalence.key: $(COMPACT_BUILD)/final.v FORCE
+	$(call content_key,$(COMPACT_BUILD)/final.v $(COMPACT_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
+
+$(COMPACT_BUILD)/final_equivalence.pass: private BUILD = $(COMPACT_BUILD)
+$(COMPACT_BUILD)/final_equivalence.pass: private RTL_FILES = $(COMPACT_RTL)
+$(COMPACT_BUILD)/final_equivalence.pass: $(COMPACT_BUILD)/final_equivalence.key
+	@rm -f $@
+	$(call run_final_equivalence,$(COMPACT_BUILD)/final.v,$(shell mkdir -p $(COMPACT_BUILD) && readlink -f $(COMPACT_BUILD))/final_equivalence)
+	cp $< $@
+
+# SLVT share of the synthesized and the final netlist, against the specification's 35%
+compact-slvt: $(COMPACT_BUILD)/synth.v $(COMPACT_BUILD)/final.v
+	@status=0; \
+	python3 scripts/slvt_share.py $(COMPACT_BUILD)/synth.v || status=1; \
+	python3 scripts/slvt_share.py $(COMPACT_BUILD)/final.v || status=1; \
+	exit $$status
+
+compact-acc-loop: $(COMPACT_BUILD)/synth.v
+	$(MAKE) BUILD=$(COMPACT_BUILD) acc-loop
+
+# The derivative's outline, pin edges and released pin order, macros and starting utilization against 65%
+COMPACT_FLOORPLAN_CHECK = CHECK_SETTINGS=$(abspath flow/isic_compact/settings.tcl) CHECK_PIN_ORDER=$(abspath doc/isic_pin_order.csv) \
+  ISIC_KIT_DIR=$(abspath $(KIT_ECO))
+
+COMPACT_CHECK_DEF ?= $(COMPACT_BUILD)/final.def
+
+compact-floorplan-check: $(COMPACT_CHECK_DEF)
+	$(COMPACT_FLOORPLAN_CHECK) CHECK_DEF=$(COMPACT_CHECK_DEF) CHECK_NETLIST=$(COMPACT_BUILD)/synth.v \
+	  ISIC_BUILD_DIR=$(abspath $(COMPACT_BUILD)) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(COMPACT_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(COMPACT_BUILD)/logs/check_floorplan.log; exit $$status
+
+# The same check must fail on a copy of the placed layout whose die is one row (0.27 um) taller.
+compact-floorplan-moved: $(COMPACT_BUILD)/place.def
+	@mkdir -p $(COMPACT_BUILD)/moved
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( \1 $$((\2 + 270)) ) ;"/e' \
+	  $(COMPACT_BUILD)/place.def > $(COMPACT_BUILD)/moved/place.def
+	! cmp -s $(COMPACT_BUILD)/place.def $(COMPACT_BUILD)/moved/place.def
+	$(COMPACT_FLOORPLAN_CHECK) CHECK_DEF=$(COMPACT_BUILD)/moved/place.def CHECK_NETLIST=$(COMPACT_BUILD)/synth.v \
+	  ISIC_BUILD_DIR=$(abspath $(COMPACT_BUILD)/moved) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(COMPACT_BUILD)/moved/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^FAIL outline_frozen' $(COMPACT_BUILD)/moved/check_floorplan.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL outline_frozen' $(COMPACT_BUILD)/moved/check_floorplan.log; then \
+	    echo "floorplan check on a moved outline: FAIL as expected"; \
+	  else \
+	    echo "floorplan check on a moved outline: not caught"; exit 1; \
+	  fi
+
+# It must also fail on a pin order in which one west pin has moved to the other end of its edge.
+compact-pin-order-changed: $(COMPACT_BUILD)/place.def
+	@mkdir -p $(COMPACT_BUILD)/moved
+	awk -F, 'BEGIN { OFS = "," } $$1 == "s_tap_tdata[0]" && $$2 == "west" { $$4 = "999.0"; changed = 1 } { print } \
+	  END { exit !changed }' doc/isic_pin_order.csv > $(COMPACT_BUILD)/moved/pin_order.csv
+	CHECK_SETTINGS=$(abspath flow/isic_compact/settings.tcl) CHECK_PIN_ORDER=$(abspath $(COMPACT_BUILD)/moved/pin_order.csv) \
+	  ISIC_KIT_DIR=$(abspath $(KIT_ECO)) CHECK_DEF=$(COMPACT_BUILD)/place.def CHECK_NETLIST=$(COMPACT_BUILD)/synth.v \
+	  ISIC_BUILD_DIR=$(abspath $(COMPACT_BUILD)/moved) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(COMPACT_BUILD)/moved/check_pin_order.log 2>&1; \
+	  status=$$?; grep -E '^FAIL pin_order' $(COMPACT_BUILD)/moved/check_pin_order.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL pin_order' $(COMPACT_BUILD)/moved/check_pin_order.log; then \
+	    echo "floorplan check on a changed pin order: FAIL as expected"; \
+	  else \
+	    echo "floorplan check on a changed pin order: not caught"; exit 1; \
+	  fi
+
+compact-scan: $(COMPACT_BUILD)/final.v
+	SCAN_WORK=$(COMPACT_BUILD)/scan bash scripts/scan_shift.sh --netlist $(COMPACT_BUILD)/final.v
+
+compact-four-state: private BUILD = $(COMPACT_BUILD)
+compact-four-state: $(COMPACT_BUILD)/final.v
+	$(call run_four_state_netlist,$(COMPACT_BUILD)/final.v,$(COMPACT_BUILD)/scan)
+
+compact-banned: $(COMPACT_BUILD)/synth.v $(COMPACT_BUILD)/final.v $(COMPACT_BUILD)/final.def
+	python3 scripts/check_banned.py $(COMPACT_BUILD)/synth.v $(COMPACT_BUILD)/final.v $(COMPACT_BUILD)/final.def
+
+compact-timing-paths:
+	$(MAKE) timing-paths BUILD=$(COMPACT_BUILD) SPEF_DIR=build/signoff/isic_compact/parasitics
+
+compact-power-by-unit:
+	$(MAKE) power-by-unit BUILD=$(COMPACT_BUILD) SIGNOFF_RUN=build/signoff/isic_compact POWER_LIMITS=signoff/isic_compact.limits.toml
 endif
