@@ -3,7 +3,13 @@
 # a released layout whose outline and macro placement the design must keep, as a drop-in for it (the 900 MHz grade
 # against release 1.1). The starting utilization is then only reported, since the outline was fixed at RTL freeze
 # for the first netlist, not for those of later builds.
-source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+# CHECK_SETTINGS, where given, names the layout settings of another level, whose outline the check then holds to that
+# level's own fixed figures: isic_compact, the area-reduced derivative, on its outline of 289.44 x 146.88 um at 65%
+# (specification, section "Area-reduced derivative"). CHECK_PIN_ORDER, where given, names a released pin order, whose
+# edge, layer and order along the edge each pin must keep.
+set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne "" ? $::env(CHECK_SETTINGS) : \
+  [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]}]
+source $settings_file
 
 # Targets
 set target_utilization 53.0
@@ -11,6 +17,14 @@ set utilization_tolerance 0.5
 set target_aspect 2.0
 set frozen_die {319.896 162.000}
 set frozen_core {315.576 157.680}
+if {[file tail [file dirname [file normalize $settings_file]]] eq "isic_compact"} {
+  set target_utilization 65.0
+  set frozen_die {289.440 146.880}
+  set frozen_core {285.120 142.560}
+}
+# Macros stacked in one column may stand apart by up to this much, a gap that keeps the upper macro's lowest pins
+# clear of the lower macro's obstruction; no cell row fits in it.
+set max_stack_gap 0.54
 set aspect_tolerance 0.02
 set min_channel 16.0
 set min_edge_clearance 30.0
@@ -214,15 +228,16 @@ foreach first $macros {
     set gap_x [um [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
     set gap_y [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
     set gap [expr {max($gap_x, $gap_y)}]
+    set stacked [expr {$gap_x <= 0.001 && $gap_y > 0 && $gap_y <= $max_stack_gap}]
     if {$gap < 0} {
       lappend problems "[$first getName] overlaps [$second getName]"
-    } elseif {$gap > 0.001 && $gap < $min_channel} {
+    } elseif {$gap > 0.001 && $gap < $min_channel && !$stacked} {
       lappend problems [format "%s and %s are %.2f um apart" [$first getName] [$second getName] $gap]
     }
   }
 }
 verdict macro_spacing [expr {![llength $problems]}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "macros abut or leave at least $min_channel um"}]
+  [expr {[llength $problems] ? [join $problems "; "] : "macros abut, stack within $max_stack_gap um or leave at least $min_channel um"}]
 
 # In front of each pin edge a channel of min_channel must be free of other macros and inside the core.
 set problems {}
@@ -264,12 +279,25 @@ foreach first $macros {
     set gap [expr {[$b xMin] - [$a xMax]}]
     if {$gap <= 0 || [um $gap] > 2 * $min_channel} continue
     if {[$b yMax] <= [$a yMin] || [$b yMin] >= [$a yMax]} continue
+    # A blockage over the whole channel, or one on each pin edge (the derivative keeps the middle for cells)
     set found 0
+    set west_edge 0
+    set east_edge 0
     foreach blockage [$block getBlockages] {
       set area [$blockage getBBox]
-      if {[$blockage isSoft] && [$area xMin] <= [$a xMax] && [$area xMax] >= [$b xMin]} {
+      if {![$blockage isSoft] || [$area yMax] <= [$a yMin] || [$area yMin] >= [$a yMax]} continue
+      if {[$area xMin] <= [$a xMax] && [$area xMax] >= [$b xMin]} {
         set found 1
       }
+      if {[$area xMin] <= [$a xMax] && [$area xMax] > [$a xMax]} {
+        set west_edge 1
+      }
+      if {[$area xMax] >= [$b xMin] && [$area xMin] < [$b xMin]} {
+        set east_edge 1
+      }
+    }
+    if {$west_edge && $east_edge} {
+      set found 1
     }
     if {$found} {
       incr covered
@@ -311,6 +339,67 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$signal_ports ports on their edges"}]
+
+# Released pin order: each pin on its released edge and layer, and the pins of each edge in their released order
+if {[info exists ::env(CHECK_PIN_ORDER)] && $::env(CHECK_PIN_ORDER) ne ""} {
+  set problems {}
+  set released [dict create]
+  if {[catch {open $::env(CHECK_PIN_ORDER)} channel]} {
+    lappend problems "cannot read $::env(CHECK_PIN_ORDER)"
+  } else {
+    while {[gets $channel header] >= 0 && [string index $header 0] eq "#"} {}
+    if {$header ne "pin,edge,layer,position_um,x_um,y_um"} {
+      lappend problems "unexpected header in $::env(CHECK_PIN_ORDER): $header"
+    }
+    while {[gets $channel line] >= 0} {
+      if {[string index $line 0] eq "#" || $line eq ""} continue
+      set fields [split $line ,]
+      if {[llength $fields] != 6} {
+        lappend problems "unparsed line in $::env(CHECK_PIN_ORDER): $line"
+        continue
+      }
+      lassign $fields name edge layer position
+      dict lappend released $edge [list $name $layer $position]
+    }
+    close $channel
+  }
+  set ordered 0
+  dict for {edge pins} $released {
+    set wanted [lmap pin [lsort -real -index 2 $pins] { lindex $pin 0 }]
+    set found {}
+    foreach pin $pins {
+      lassign $pin name layer
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend problems "$name of the released order is no port"
+        continue
+      }
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set placed_edge ""
+      if {[$box xMin] <= [$die xMin]} { set placed_edge west }
+      if {[$box xMax] >= [$die xMax]} { set placed_edge east }
+      if {[$box yMin] <= [$die yMin]} { set placed_edge south }
+      if {[$box yMax] >= [$die yMax]} { set placed_edge north }
+      if {$placed_edge ne $edge || [[$box getTechLayer] getName] ne $layer} {
+        lappend problems "$name is on $placed_edge [[$box getTechLayer] getName], released $edge $layer"
+        continue
+      }
+      set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      lappend found [list $name $along]
+    }
+    set order [lmap pin [lsort -integer -index 1 $found] { lindex $pin 0 }]
+    if {$order ne $wanted} {
+      for {set index 0} {$index < [llength $wanted]} {incr index} {
+        if {[lindex $order $index] ne [lindex $wanted $index]} break
+      }
+      lappend problems "the $edge edge departs from the released order at [lindex $wanted $index] (placed [lindex $order $index])"
+    } else {
+      incr ordered [llength $order]
+    }
+  }
+  verdict pin_order [expr {![llength $problems] && $ordered > 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$ordered pins on their released edges and layers, in the released order of [dict size $released] edges"}]
+}
 
 # Routing layers: signals up to M7, M8 and M9 for the supplies alone
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]

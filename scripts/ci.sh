@@ -1,26 +1,28 @@
 #!/usr/bin/env bash
 # Checks run on every landing. Each step is run even if an earlier one failed; the exit code is 1 if any failed.
+# After the unit checks and the source copies, the function checks and each level's flow run as groups side by side,
+# each group's steps in order, so that CI stays near its 20-minute aim with five levels.
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+results="$out/results"
+rm -rf "$results"
+mkdir -p "$results"
 
+# One step: its log in $out, its verdict line on stdout and in the results file of its group
 step() {
   local name=$1
   shift
   local log="$out/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results/${group:-main}"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 25 "$log" | sed 's/^/    /'
+    } | tee -a "$results/${group:-main}"
   fi
 }
 
@@ -35,33 +37,63 @@ step engine_unit bash tb/unit/run_engine.sh
 step datapath_unit bash tb/unit/run_conv.sh
 step four_state make four-state
 
+# Source copies and the kit copy, which the groups below share, made once before they start
+step sources make reset-eco-source grade-source kit-eco
+
 # function
-step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
-step known_misses bash tb/run_bench.sh
+function_group() {
+  step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
+  step known_misses bash tb/run_bench.sh
+}
 
-# function of release 1.1, on the patched copy of the RTL and testbench, with the updated kit its corners read
-step reset_eco_source make reset-eco-source kit-eco
-step reset_eco_function signoff run signoff/isic_reset_eco.toml -j "$threads" --only lock,design,bench --out "$out/reset_eco_function"
-
-# function of the 900 MHz grade (release 1.2), on its source copy, with the updated kit its corners read
-step grade_source make grade-source kit-eco
-step grade_function signoff run signoff/isic_900.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
+# function of release 1.1, on the patched copy of the RTL and testbench, with the updated kit its corners read, and
+# of the 900 MHz grade (release 1.2), on its source copy. The area-reduced derivative (release 1.3) has release 1.1's
+# source copy, and so these checks.
+copies_group() {
+  step reset_eco_function signoff run signoff/isic_reset_eco.toml -j "$threads" --only lock,design,bench --out "$out/reset_eco_function"
+  step grade_function signoff run signoff/isic_900.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
+}
 
 # flow through placement
-step place make place THREADS="$threads"
-step check_placed make check-placed
-step equivalence make equivalence THREADS="$threads"
-step early signoff_step --early build/isic/place.def --out "$out/early"
-step check_floorplan make check-floorplan
-step slvt_share make slvt-share
-step acc_loop make acc-loop
-step scan_shift bash scripts/scan_shift.sh --netlist build/isic/place.v
+isic_group() {
+  step place make place THREADS="$threads"
+  step check_placed make check-placed
+  step equivalence make equivalence THREADS="$threads"
+  step early signoff_step --early build/isic/place.def --out "$out/early"
+  step check_floorplan make check-floorplan
+  step slvt_share make slvt-share
+  step acc_loop make acc-loop
+  step scan_shift bash scripts/scan_shift.sh --netlist build/isic/place.v
+}
 
-# flow of the grade through placement
-step grade_place make grade-place THREADS="$threads"
-step grade_check_placed make check-placed BUILD=build/isic_900
-step grade_early signoff run signoff/isic_900.toml -j "$threads" --early build/isic_900/place.def --out "$out/grade_early"
+# flow of the grade through placement, then that of the area-reduced derivative: its placed design, its floorplan
+# against its own outline, the same check failing on a moved outline and on a changed pin order, and sign-off's early
+# check (lock included). Both read the kit copy's key, so they run in one group.
+derived_group() {
+  step grade_place make grade-place THREADS="$threads"
+  step grade_check_placed make check-placed BUILD=build/isic_900
+  step grade_early signoff run signoff/isic_900.toml -j "$threads" --early build/isic_900/place.def --out "$out/grade_early"
+  step compact_place make compact-place THREADS="$threads"
+  step compact_check_placed make compact-check-placed
+  step compact_floorplan make compact-floorplan-check COMPACT_CHECK_DEF=build/isic_compact/place.def
+  step compact_floorplan_moved make compact-floorplan-moved
+  step compact_pin_order_changed make compact-pin-order-changed
+  step compact_early signoff run signoff/isic_compact.toml -j "$threads" --early build/isic_compact/place.def --out "$out/compact_early"
+}
 
-echo "failed:${failures:- none}"
+pids=""
+for group in function copies isic derived; do
+  ( "${group}_group" ) &
+  pids="$pids $!"
+done
+unset group
+for pid in $pids; do
+  wait "$pid"
+done
+
+passed=$(cat "$results"/* | grep -c '^PASS ')
+failed=$(cat "$results"/* | grep -c '^FAIL ')
+failures=$(cat "$results"/* | sed -n 's/^FAIL \([^ ]*\) .*/\1/p' | tr '\n' ' ')
+echo "failed: ${failures:-none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
