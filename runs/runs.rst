@@ -184,6 +184,17 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - as r13
      - as r13
      - as r13
+   * - r16
+     - 5a22c66 to 4d9d759, the area-reduced derivative isic_compact
+     - six floorplans on the derivative's outline to detailed routing; the kept one (``east_stack_gap``) with its final
+       repair, through sign-off's routing, slack, electrical, clocks and ir checks
+     - +33.4 (kept floorplan; sign-off +43.3)
+     - 0
+     - +10.8 (sign-off +26.9 at SS, +10.3 at FF)
+     - none after the layer adjustments (kept floorplan); 1 to 122 edges in the others
+     - 0 (kept floorplan); 2 where stacked macros abut
+     - 64,202
+     - 9,767
 
 The 900 MHz grade
 -----------------
@@ -218,4 +229,4 @@ the sustained workload at 900 MHz, with both macro estimates (integration notes,
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
-:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`.
+:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`.
