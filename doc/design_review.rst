@@ -294,3 +294,61 @@ fixed in release 1.2's test correction (run r14) and signed off with the grade i
        isic_reset_eco; two register-side mutants that open the port one edge early and one edge late fail the step at
        1.25 and 1.111 ns. Run r15: ``make signoff`` and ``make release`` of release 1.2 from a clean checkout, with
        bench and gate simulation passing at all four levels and the two mutants failing the step again
+
+Release 1.3: area-reduced derivative
+------------------------------------
+
+The specification's section "Area-reduced derivative" was reviewed against the requirements, the released design's
+records and scripts and the sign-off command's limits, by reading only, for faults against the budgets. The outline
+arithmetic, the die aspect, the fit of the macro rows with the released channel and halo rules, the pin counts per edge,
+setup at the slow corner, hold at the slow and fast corners, the clock-pin slew, the SLVT budget, the scan partition and
+the limits of both modes held. The four faults C1 to C4 below were fixed in the plan before the level was built. The
+derivative's 65% starting utilization departs from the requirements' 53% by design, and the documents show it as the
+derivative's own outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The outline was to be computed from the level's first synthesis at 65% under a die ceiling of 42,600 um2. With
+       0.27 um rows the largest 2:1 core under that ceiling has 528 rows, which holds only up to about 8,000 um2 of
+       cells; the grade's synthesis of the same RTL on the same kit gave 8,064 um2, which needs 529 rows and a die of
+       289.98 x 147.15 um (42,670 um2). A ceiling and an aspect range would also let a rebuild move the outline by a row,
+       with its pins and LEF, unnoticed.
+     - Serious
+     - The outline is fixed and locked as goals on die width, height and area: core 285.12 x 142.56 um, die
+       289.44 x 146.88 um. The floorplan check reports each build's starting utilization against 65%.
+     - Sign-off goals of isic_compact; floorplan check, which passes on the level (65.04%) and fails on a copy of its
+       placed layout one row taller
+   * - C2
+     - The released rows do not fit the smaller core: the engine's 42 um macros over the 84 um sample buffers leave a
+       band of 16.6 um where the released overflow already sat, and the logic area falls 29% while the wire length falls
+       about 10%. Denser M5 and M6 straps over the logic, the plan's first IR fix, add via stacks from M5 to M2, which
+       run r05 found to cause the released overflow.
+     - Serious
+     - The floorplan is redesigned from pin counts and the congestion map, the west input pins keep two tracks each,
+       and the grid is strengthened only where the drop map shows it, M5 over the logic kept at its released pitch.
+       Any edge left over is listed with its run.
+     - Run r16: each floorplan tried with its overflow, worst paths and picture; sign-off routing and ir of the level
+   * - C3
+     - Laid from the lower-left as in release 1.1, the bump array's VDD columns stop at x = 263.66 um, so the east
+       26 um of the die, over the east register files, has no VDD bump: the geometry of the 7.0% drop of run r04. The
+       plan's count of 33 bumps also ignored the overhang rule of release 1.1.
+     - Serious
+     - The array's origin is chosen for the outline: VDD at x = 283.2 - 50 i um, VSS 25 um west of each, six of each
+       rail per row, 36 bumps, each midway between two M9 straps of its rail, and the M9 straps placed under them.
+     - Sign-off ir of isic_compact; bump array and overhang rule in the integration notes
+   * - C4
+     - CI took about 1,005 s against the requirements' aim of 20 minutes, and the derivative adds its own synthesis,
+       placement, placed-design and floorplan checks and an early check, which at the grade's cost would take it past
+       1,200 s.
+     - Moderate
+     - The derivative shares release 1.1's source copy and function checks, and CI runs its groups of steps side by
+       side. CI is measured against 1,200 s.
+     - CI time in the run record of release 1.3

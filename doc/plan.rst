@@ -873,6 +873,136 @@ pins, pin order and the layers M8, M9, V7 and V8 against release 1.1's final lay
 project's own checks cover scan shift through every chain, the four-state run, the SLVT share, the accumulator loop,
 banned cells and the floorplan (``make grade-checks``).
 
+Area-reduced derivative
+-----------------------
+
+Release 1.3 adds a fifth level, ``isic_compact``, for the modem's next die, whose slot for each receive-path block is
+smaller. It has release 1.1's function at 800 MHz, cycle for cycle at every port, and is built anew from synthesis on
+the updated kit in ``build/isic_compact``, on a die of 289.44 x 146.88 um (42,513 um2), 18.0% below release 1.1's
+51,824 um2. The four earlier levels stay as they are, and their inputs and content keys do not change.
+
+Source, kit and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level is built from release 1.1's patched copy of the RTL and testbench (the copy of ``build/isic_reset_eco``), so
+it shares that copy's function checks. No RTL change was needed. The updated kit applies from synthesis on, as for the
+grade: synthesis reads the kit copy's cell Liberty and wire values through the grade's script, and every layout stage,
+the extraction and the views read the same copy. The clocks, uncertainty, OCV, corners, port budgets and crossing
+bounds are release 1.1's, so sign-off and the views read the released constraint files unchanged. The layout sessions
+read them through ``constraints/isic_compact/isic_func_layout.sdc``, which adds the grade's one layout-only line: the
+setup of ``scan_en`` and ``test_mode`` is not timed in layout, because on this floorplan the scan-enable tree from the
+south edge to the register port under the north edge missed by 33 ps after routing (run r16), a path that neither mode
+asks for. SLVT is allowed in synthesis and repair within the specification's 35%, and the plan budgets at most 10%.
+
+Outline
+~~~~~~~
+
+The outline is fixed for the derivative, and locked as goals on die width, height and area. It is not recomputed from
+each synthesis, since a core sized from a new netlist would move the pins and the LEF and could cross the slot by one
+row. 65% is the derivative's own starting utilization, chosen to fit the smaller slot; it is not the requirements'
+53%, which the four earlier levels keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - From
+   * - Macro area, 18 macros
+     - 18,470.4 um2
+     - LEF sizes (4 x 2,793.0, 8 x 702.2, 361.2, 2 x 351.1, 280.9, 234.1, 102.1)
+   * - Cell area of synthesis
+     - 7,964.9 um2
+     - run r16, at 1.25 ns on the updated kit (release 1.1's own synthesis: 7,973 um2)
+   * - Area to hold at 65%
+     - (18,470.4 + 7,964.9) / 0.65 = 40,670 um2
+     -
+   * - Core, 2:1, west to east
+     - 285.12 x 142.56 um = 40,647.1 um2
+     - 5,280 sites of 0.054 um by 528 rows of 0.27 um
+   * - Die
+     - 289.44 x 146.88 um = 42,513.0 um2
+     - the released 2.16 um pin margins on each side
+   * - Starting utilization
+     - 65.04%
+     - cells of synthesis and macros over the core (run r16); 65.3% for the grade's 8,064 um2
+
+Of the 2:1 cores in whole rows, 528 rows is the largest whose die stays inside the slot. It holds release 1.1's cells
+at 65.0%, and the floorplan check reports each build's starting utilization against 65% (within 0.5 points).
+
+Floorplan
+~~~~~~~~~
+
+The released rows do not fit: an 84 um sample buffer under a 42 um engine macro leaves a band of 16.56 um between them,
+where the released levels' worst global-route edges already sat. The floorplan is therefore redesigned, and each
+arrangement tried is recorded in run r16 with its overflow, worst paths and picture. The rows of the kept arrangement
+(``east_stack_gap`` in ``flow/isic_compact/macros.tcl``) are:
+
+* The four sample buffers in two mirrored pairs across 24 um channels, flush with the south and west edges (x = 2.16 to
+  183.16 um), nearest the west input pins.
+* The engine's 2048 delay line (four macros, two pairs) flush with the north and east edges, and the 1024 pair under
+  its east pair, 0.288 um below it: abutting, the upper macro's lowest pin lay too close to the lower macro's
+  obstruction and left two M4 spacing faults (run r16). No other macro is stacked.
+* The 512 line and the twiddle table as a pair flush with the south and east edges, with the convolver's tap and tail
+  macros as the pair beside them to the west, between the engine output and the correction stage.
+* The 256, 128, 64 and 32 lines (two pairs) flush with the north edge, 16 um west of the 2048 line.
+* The register-port pins on the north edge between the west corner and the small lines, the tone pins on the east edge
+  between the 1024 pair and the 512 pair, and the clock, reset and test pins on the south edge between the sample
+  buffers and the convolver.
+
+Every pin keeps its released edge, layer and order along the edge, at the released pitch of two tracks, centred in the
+widest stretch of its edge that no macro covers and that is no pin channel; the 125 west pins take 11.9 um of the
+58.6 um above the sample buffers. Every macro stands flush with the core edge or at least 30 um from it, or has another
+macro between it and that edge. Channels keep their released widths (24 um between the sample buffers, 16 um
+elsewhere), but only 4 um on each pin edge carries a soft placement blockage, and the middle of each channel takes
+cells. With whole channels blocked every other free site was filled to the density target (about 70%) and 41 gcell
+edges exceeded the adjusted capacity; with the pin-edge strips 6 did (run r16).
+
+Power grid and bump array
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level has its own grid with the released pitches: M1 and M2 rails, M5 straps every 4.32 um over the logic and every
+2.16 um over the macros, M6 every 4.32 um, M7 every 6.48 um, and an M8 and M9 mesh of 2 um straps on a 10 um pitch for
+each rail. The M9 straps are placed for the chip's bump array over this outline: VDD straps at x = 8.2 + 10 i um and
+VSS straps at x = 3.2 + 10 i um. The bump array keeps its 50 um pitch, 16 um pads, the two rails 25 um apart and three
+rows 50 um apart (y = 23.44, 73.44 and 123.44 um). VDD bumps sit at x = 283.2 - 50 i um and VSS bumps 25 um west of each,
+six of each rail per row: 36 bumps, 18 VDD and 18 VSS. Each bump lies midway between two M9 straps of its rail, and the
+east VDD column, 6.24 um inside the east edge, covers the east register files. Its pads overhang the die by 1.76 um and
+cover only the strap at x = 278.2 um, the last of the rail.
+
+By a flat scaling of release 1.1's 2.23% the drop would be about 2.7% on this core. Measured at the specification's
+macro power, the released pitches give 1.27% on VDD and 1.11% on VSS, at the 32x46 register file of the small lines
+(run r16), since the array now has a VDD column over the east register files and a VSS column by the west edge. The
+grid is therefore not strengthened, and no track that the congestion map needs is spent on it.
+
+Routing
+~~~~~~~
+
+The level's target is no global-route edge over the capacity left after the layer adjustments, and clean detailed
+routing. Its route stage is the released one with two changes. The overflow count reads the router's congestion
+report, which the router writes only when some edge exceeds that capacity, so a route that ends without error and
+without a report counts none. After the detailed route, a final repair works on extracted parasitics (slew, load, setup
+and hold, each round routed and extracted again), since nets that cross a sample buffer from one of its channels to the
+other come out longer routed than their global route: one pin was 13 ps over the slow corner's 320 ps slew limit at
+sign-off before this step (run r16). The routed database is saved before the repair.
+
+Sign-off
+~~~~~~~~
+
+``signoff/isic_compact.toml`` includes the locked limits of the derivative, which are the specification's limits with
+the outline as goals on die width, height and area. It names the derivative's design description (release 1.1's
+patched copy), reads the updated kit's corners, times the released constraint files and holds no ``[frozen]`` table,
+since the layout is new. The project's own checks (``make compact-checks``) cover the floorplan against the derivative's
+outline (2:1 core, pins on their edges in the released order, macros inside and legal, starting utilization against
+65%), which is also seen to fail on a die one row taller and on a pin order with one west pin moved; scan shift through
+every chain, the four-state run, the SLVT share of the synthesized and final netlists, the accumulator loop, banned
+cells, and the equivalence of the synthesized and final netlists with the RTL.
+
+CI runs sign-off's early check on the derivative's placed design, its placed-design and floorplan checks and both
+failing copies. Its function checks are those of release 1.1's copy, which CI already runs. CI's groups run side by
+side, so that the fifth level's steps fit in the 20-minute aim, measured against 1,200 s.
+
 Verification
 ------------
 
