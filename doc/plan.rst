@@ -947,13 +947,17 @@ arrangement tried is recorded in run r16 with its overflow, worst paths and pict
 * The 512 line and the twiddle table as a pair flush with the south and east edges, with the convolver's tap and tail
   macros as the pair beside them to the west, between the engine output and the correction stage.
 * The 256, 128, 64 and 32 lines (two pairs) flush with the north edge, 16 um west of the 2048 line.
-* The register-port pins on the north edge between the west corner and the small lines, the tone pins on the east edge
-  between the 1024 pair and the 512 pair, and the clock, reset and test pins on the south edge between the sample
-  buffers and the convolver.
+* The register-port pins on the north edge between the west corner and the small lines (x = 47.9 to 55.2 um), the
+  tone pins on the east edge between the 1024 pair and the 512 pair (y = 50.1 to 54.5 um), and the clock, reset and
+  test pins on the south edge in the channel of the west sample-buffer pair (x = 46.5 to 48.3 um).
 
 Every pin keeps its released edge, layer and order along the edge, at the released pitch of two tracks, centred in the
 widest stretch of its edge that no macro covers and that is no pin channel; the 125 west pins take 11.9 um of the
-58.6 um above the sample buffers. Every macro stands flush with the core edge or at least 30 um from it, or has another
+58.6 um above the sample buffers. The test for a pin channel looks for a soft blockage at the middle of the stretch,
+which the channels no longer carry since only their pin edges are blocked, so the 20 south pins went to the middle of
+the 24 um channel between the first two sample buffers, the widest free stretch of the south edge, and not to the
+21.96 um between the sample buffers and the convolver that was meant. Sign-off's routing, timing and clock checks pass
+with them there (run r17); moving them would move pins of the LEF, so it is left to a later release. Every macro stands flush with the core edge or at least 30 um from it, or has another
 macro between it and that edge. Channels keep their released widths (24 um between the sample buffers, 16 um
 elsewhere), but only 4 um on each pin edge carries a soft placement blockage, and the middle of each channel takes
 cells. With whole channels blocked every other free site was filled to the density target (about 70%) and 41 gcell
