@@ -195,6 +195,29 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0 (kept floorplan); 2 where stacked macros abut
      - 64,202
      - 9,767
+   * - r17
+     - 4d9d759, release 1.3, clean make signoff; make release cut off
+     - five builds to GDS and views in an empty build folder; SIGNOFF PASS at all five levels in make signoff, whose
+       record added the derivative's rows of signoff.csv; make release had passed isic and isic_eco when the machine
+       was shut down, and the build and logs were lost with it
+     - +33.4 (derivative; sign-off +43.3)
+     - 0
+     - +10.8 (sign-off +26.9 at SS, +10.3 at FF)
+     - none (derivative)
+     - 0
+     - 64,202
+     - 9,767
+   * - r18
+     - 5b39840 (build inputs of 4d9d759), release 1.3, clean make signoff and make release
+     - five builds to GDS and views in an empty build folder, the released levels' key inputs unchanged since r15 and
+       every recorded figure as committed; SIGNOFF PASS at all five levels; make release PASS at all five levels
+     - +33.4 (derivative; sign-off +43.3)
+     - 0
+     - +10.8 (sign-off +26.9 at SS, +10.3 at FF)
+     - none (derivative)
+     - 0
+     - 64,202
+     - 9,767
 
 The 900 MHz grade
 -----------------
@@ -226,7 +249,38 @@ the sustained workload at 900 MHz, with both macro estimates (integration notes,
      - transform engine 47.16 mW, sample buffer 23.17, convolver 9.98, tone output 1.88, registers and ports 0.63,
        sequencer 0.12, clock tree 5.01
 
+The area-reduced derivative
+---------------------------
+
+Figures of the derivative's build in run r18, from sign-off unless the row says otherwise. Power is at the typical
+corner on the sustained workload at 800 MHz, with both macro estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - isic_compact
+   * - Outline
+     - die 289.44 x 146.88 um, core 285.12 x 142.56 um, its own, fixed; 65.04% starting utilization (the
+       derivative's own 65%), 69.47% placed
+   * - Cells
+     - 54,807 synthesized, 64,202 placed, 11,217 registers; 9,588.7 um2 placed
+   * - SLVT share (own check)
+     - 4.3% of the synthesized netlist (2,360 of 54,807), 5.1% of the final one (3,253 of 64,202)
+   * - Global route
+     - no edge over the adjusted capacity (the router wrote no congestion report, which it writes only when an edge
+       is over; route_overflow.txt says so); router violations 0
+   * - Static IR drop
+     - VDD 1.27% (8.9 mV), VSS 1.11% (7.8 mV), both at the 32x46 register file
+   * - Power by kind
+     - sequential 10.60 mW, combinational 5.27, clock network 4.24, macros by their Liberty 37.44 (estimate), macros by
+       the specification 24.00 (estimate), total 81.55, of which leakage 2.36
+   * - Power by unit (cells, macros by Liberty and by the specification)
+     - transform engine 44.01 mW, sample buffer 21.75, convolver 9.15, tone output 1.68, registers and ports 0.60,
+       sequencer 0.11, clock tree 4.24
+
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
-:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`.
+:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`, :doc:`r18_release_1_3`.
