@@ -569,12 +569,221 @@ the kit's own data. By kind and by unit, from ``make grade-power-by-unit``:
      - 24.00
      - 87.96
 
+The area-reduced derivative
+---------------------------
+
+Release 1.3 adds ``isic_compact``, release 1.1's function at 800 MHz on a die of 289.44 x 146.88 um, 18% smaller
+than release 1.1's 319.896 x 162.000 um (specification, section "Area-reduced derivative"). The modem's next die,
+whose slot for each receive-path block is smaller, takes this build; a die with release 1.1's slot takes release 1.1
+(``isic_reset_eco``) at 800 MHz or the grade (``isic_900``) at 900 MHz. The derivative is signed off: ``make signoff`` from a fresh clone of 5b39840 with an empty build folder gave ``SIGNOFF PASS``
+at it and at the four other levels (run r18). ``make release`` on the same layouts then passed the
+release bars, under which nothing may be open, at all five levels.
+
+The derivative's function is release 1.1's cycle for cycle at every port, since its RTL is release 1.1's patched copy
+and the bench, the unit tests and the testbench's runs are the same. Its outline is its own: a 2:1 core of
+285.12 x 142.56 um with the released 2.16 um pin margins, at 65% starting utilization, which is the derivative's own
+figure and not the requirements' 53%. Everything that the top sees of the block is therefore new, and nothing of the
+other builds' LEF, pin positions, timing views or bump array applies to it:
+
+* The pins keep their edges, layers and order along each edge as in release 1.1, at the same pitch of 0.096 um, but
+  stand at new positions (see the table below and ``isic_pin_order.csv`` of the build).
+* The M9 straps run every 10 um for each rail, VDD from x = 8.2 um and VSS from x = 3.2 um, for the bump array below.
+* Scan chains were stitched anew by placement: eight chains, chains 0 to 6 of 1,590 or 1,591 flops on ``clk`` and
+  chain 7 of 85 flops on ``reg_clk``, with the output polarities of its own netlist (the scan check reports them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 27 27
+
+   * - Edge
+     - Pins
+     - Layer
+     - First, um
+     - Last, um
+   * - West
+     - 125 (samples, taps, decisions)
+     - M4
+     - 109.500 from the south corner
+     - 121.404
+   * - North
+     - 77 (register port)
+     - M5
+     - 47.868 from the west corner
+     - 55.164
+   * - East
+     - 47 (tones)
+     - M4
+     - 50.076 from the south corner
+     - 54.492
+   * - South
+     - 20 (clock, resets, test)
+     - M5
+     - 46.476 from the west corner
+     - 48.300
+
+The chip feeds the derivative from its own bump array over it, and the IR-drop figures assume exactly this array,
+with the block's lower-left corner at (0, 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Rail
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - VDD
+     - 283.2 - 50 i, i = 0 to 5 (33.2 to 283.2)
+     - 23.44, 73.44, 123.44
+   * - VSS
+     - 258.2 - 50 i, i = 0 to 5 (8.2 to 258.2)
+     - 23.44, 73.44, 123.44
+
+That is 36 bumps, 18 of each rail, on the chip's 50 um pitch with 16 um pads and the two rails 25 um apart. Each pad
+sits midway between two M9 straps of its rail and lands on both, and the analysis feeds each strap under a pad at three
+points 6 um apart. The rule for a pad that overhangs the die: the east VDD column's pads (x = 275.2 to 291.2 um)
+overhang the die's east edge by 1.76 um, and a pad over the edge feeds only the straps of its rail that lie under it
+inside the block, here the one at x = 278.2 um, the last VDD strap, as release 1.1's east VDD column does. The
+block's share of the IR budget is 2.5% per rail, counted from
+those points to the cells. A chip whose bumps land elsewhere over the block must repeat the analysis.
+
+The figures below come from run r18, and those of release 1.1 equal runs r11 and r13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Area-reduced derivative
+   * - Die
+     - 319.896 x 162.000 um (51,824 um2)
+     - 289.44 x 146.88 um (42,513 um2), its own outline
+   * - Starting utilization (synthesized cells and macros over the core)
+     - 53.14%
+     - 65.04%, the derivative's own figure
+   * - Placed utilization, placed cells, cell area
+     - 57.00%, 64,287, 9,665.2 um2
+     - 69.47%, 64,202, 9,588.7 um2
+   * - Core clock of the constraints and views
+     - 1.25 ns
+     - 1.25 ns
+   * - Setup slack at the slow corner
+     - +24.0 ps
+     - +43.3 ps
+   * - Hold slack at the fast and slow corner
+     - +12.5 ps, +33.4 ps
+     - +10.3 ps, +26.9 ps
+   * - Clock latency at the slow corner (sign-off's clock_latency_ns)
+     - 268 ps
+     - 315 ps
+   * - Clock-pin slew at the typical corner, at most
+     - 30.7 ps
+     - 32.0 ps
+   * - SLVT share of the final netlist
+     - 0.6%
+     - 5.1%
+   * - Static IR drop, VDD and VSS, each at its own bump array
+     - 2.23%, 1.76%
+     - 1.27%, 1.11%
+   * - Global-route edges over the adjusted capacity
+     - 3 (the frozen build's layout)
+     - none
+   * - Power on the sustained workload, typical corner, both macro estimates
+     - 81.3 mW
+     - 81.6 mW
+   * - of which leakage
+     - 2.34 mW
+     - 2.36 mW
+
+The derivative's power equals release 1.1's within 0.3 mW: the same workload at the same clock, on about the same wire
+length (617,798 um against 619,701 um). By
+kind and by unit, from ``make compact-power-by-unit``:
+
+.. Made by scripts/power_by_unit.py from the sign-off power check of the area-reduced derivative in run r18
+   (build/signoff/isic_compact).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+   * - Sequential cells
+     - 10.60
+   * - Combinational cells
+     - 5.27
+   * - Clock network
+     - 4.24
+   * - Macros, Liberty power of the typical views (estimate)
+     - 37.44
+   * - Macros, the specification's macro power (estimate)
+     - 24.00
+   * - Total
+     - 81.55
+   * - of which leakage
+     - 2.36
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (mW)
+     - Macros, Liberty (mW)
+     - Macros, specification (mW)
+     - Total (mW)
+   * - Transform engine
+     - 8.29
+     - 23.71
+     - 12.00
+     - 44.01
+   * - Sample buffer
+     - 2.60
+     - 9.15
+     - 10.00
+     - 21.75
+   * - Convolver
+     - 2.58
+     - 4.57
+     - 2.00
+     - 9.15
+   * - Tone output
+     - 1.68
+     - 0.00
+     - 0.00
+     - 1.68
+   * - Sequencer
+     - 0.11
+     - 0.00
+     - 0.00
+     - 0.11
+   * - Registers and ports
+     - 0.60
+     - 0.00
+     - 0.00
+     - 0.60
+   * - Clock tree (clkbuf_*, clkload*, macro_clock_buffer_*)
+     - 4.24
+     - 0.00
+     - 0.00
+     - 4.24
+   * - Other (scan enable tree, cells reaching no unit)
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Total
+     - 20.11
+     - 37.44
+     - 24.00
+     - 81.55
+
+
 Hand-off views
 --------------
 
-Four builds are handed off: the frozen one, the kit-updated one (``isic_eco``), release 1.1
-(``isic_reset_eco``), which is the one for tape-out at 800 MHz, and the 900 MHz grade (``isic_900``). Each has the
-same outline, pins, pin order, macro placement and power grid. ``make gds`` writes a build's GDS into its build folder and ``make views`` the other views into its
+Five builds are handed off: the frozen one, the kit-updated one (``isic_eco``), release 1.1
+(``isic_reset_eco``), which is the one for tape-out at 800 MHz, the 900 MHz grade (``isic_900``) and the area-reduced
+derivative (``isic_compact``) for the smaller slot. The first four have the same outline, pins, pin order, macro
+placement and power grid; the derivative has its own (section "The area-reduced derivative"). ``make gds`` writes a build's GDS into its build folder and ``make views`` the other views into its
 ``views`` folder, ``make views-eco`` makes those of the kit-updated build, and ``make reset-eco-gds`` and
 ``make views-reset-eco`` those of release 1.1, and ``make grade-gds`` and ``make grade-views`` those of the grade in
 ``build/isic_900``. For each build the top receives:
@@ -646,3 +855,17 @@ with the updated kit's cell Liberty, extraction rules and layer RC, each model a
 own corner. ``isic.lef`` and ``isic_pin_order.csv`` are byte for byte release 1.1's of the same run, so the top's
 floorplan and routing to the block serve both; only the timing views, SPEF, SDC, netlist, DEF and GDS differ. The
 top takes the grade's set for a 900 MHz ``clk`` and release 1.1's for 800 MHz, never a mix of the two.
+
+The derivative's views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The area-reduced derivative's views were made by ``make signoff`` in run r18 (``make compact-gds`` and
+``make compact-views``, on a fresh clone of 5b39840 with an empty build folder), from the layout that sign-off judged
+there. They are in ``build/isic_compact``: ``final.gds``, ``final.def`` and, in ``views``, ``isic.v``, ``isic.lef``,
+``isic_slow.lib``, ``isic_typical.lib``, ``isic_fast.lib``, ``isic_slow.spef``, ``isic_typical.spef``,
+``isic_fast.spef``, ``isic_func.sdc``, ``isic_shift.sdc`` and ``isic_pin_order.csv`` (also committed as
+``doc/isic_compact_pin_order.csv``). The timing models, SPEF and SDC are at 1.25 ns with the updated kit's cell
+Liberty, extraction rules and layer RC, each model and SPEF written in a session of its own corner. Its SDC by mode
+are the released constraints resolved on its own layout; the layout-only line of
+``constraints/isic_compact/isic_func_layout.sdc`` is not in them. The LEF, pin order, timing views, SPEF and bump array
+are the derivative's own and serve no other build, and no other build's serve it.

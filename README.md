@@ -6,24 +6,58 @@ demapper's final decisions for the previous symbol and its first-pass decisions 
 up to 128 late channel taps with the difference of the two remodulated tails, subtracts the result from the head of
 the received symbol and takes the forward FFT. One shared radix-2^4 single-delay-feedback engine does all three
 transforms. The block is flat, in ASAP7 at 800 MHz, with 18 SRAM macros, and the modem holds four of them. A 900 MHz
-grade of the same design shortens the decision loop in time.
+grade of the same design shortens the decision loop in time, and an area-reduced derivative fits the smaller slot of
+the modem's next die.
 
-![Routed layout of the 900 MHz grade, run r15](doc/isic_900_layout.png)
+![Routed layout of the area-reduced derivative, run r18 (make compact-picture)](doc/isic_compact_layout.png)
+
+The 900 MHz grade's layout, run r15, is [doc/isic_900_layout.png](doc/isic_900_layout.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the reviews of the plan, of the release 1.1 change and of the 900 MHz grade in
-[doc/design_review.rst](doc/design_review.rst) and the integration notes, for all four builds, in
+[doc/interface.rst](doc/interface.rst), the reviews of the plan, of the release 1.1 change, of the 900 MHz grade and
+of the area-reduced derivative in [doc/design_review.rst](doc/design_review.rst) and the integration notes, for all
+five builds, in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.2 is signed off** at commit 134a2e8 (run r15). A `make signoff` from a fresh clone with build/ empty
-rebuilt all four levels to GDS and hand-off views and gave `SIGNOFF PASS` at each: `isic` (frozen build, 28 checks
-passed), `isic_eco` (kit-updated build, 29), `isic_reset_eco` (release 1.1, 29) and `isic_900` (the 900 MHz grade,
-29), with every one of the project's own checks passing. `make release` on the same layouts then passed sign-off's
-release bars (`signoff run --release`, under which nothing may be open) at all four levels, with 29, 30, 30 and 30
-checks passed and the record check finding every recorded figure unchanged. The three released levels' figures are
-those of run r13, and the four builds' netlists and DEFs are byte for byte those of runs r13 and r14.
+**Release 1.3 adds the area-reduced derivative `isic_compact`**, release 1.1's function at 800 MHz on a die of
+289.44 x 146.88 um, 18% smaller than release 1.1's, for the modem's next die (run r18, commit 5b39840). A
+`make signoff` from a fresh clone with build/ empty rebuilt all five levels to GDS and hand-off views and gave
+`SIGNOFF PASS` at each: `isic` (frozen build, 28 checks passed), `isic_eco` (kit-updated build, 29), `isic_reset_eco`
+(release 1.1, 29), `isic_900` (the 900 MHz grade, 29) and `isic_compact` (the derivative, 28), with every one of the
+project's own checks passing. The four earlier levels' build inputs are unchanged since release 1.2, and their
+recorded figures did not move. `make release` on the same layouts then passed sign-off's release bars
+(`signoff run --release`, under which nothing may be open) at all five levels, with 29, 30, 30, 30 and 29 checks
+passed and the record check finding every recorded figure unchanged.
+
+The derivative is release 1.1's patched copy of the RTL synthesized anew at 1.25 ns on the updated kit, with a
+floorplan of its own on a fixed outline at 65% starting utilization, which is the derivative's own figure and not the
+requirements' 53% (specification, section "Area-reduced derivative"). Its figures, from run r18, beside release 1.1's
+(runs r11 and r13):
+
+| figure | area-reduced derivative | release 1.1 |
+|---|---|---|
+| setup slack at SS (func; shift) | +43.3 ps; +1,008.1 ps | +24.0 ps |
+| hold slack at SS and FF | +26.9 ps, +10.3 ps | +33.4 ps, +12.5 ps |
+| static IR drop, VDD and VSS | 1.27% (8.9 mV), 1.11% (7.8 mV), at the 32x46 register file | 2.23% (15.6 mV), 1.76% (12.3 mV) |
+| clock-pin slew at TT | 32.0 ps at most | 30.7 ps |
+| SLVT share, final (synthesized) netlist | 5.1% (3,253 of 64,202); 4.3% at synthesis (2,360 of 54,807) | 0.6% (379 of 64,287) |
+| cells | 64,202 placed, 54,807 synthesized, 11,217 registers | 64,287 placed, 54,786 synthesized |
+| cell area placed | 9,588.7 um2 | 9,665.2 um2 |
+| die | 289.44 x 146.88 um (42,513 um2), its own outline | 319.896 x 162.000 um (51,824 um2) |
+| utilization, starting and placed | 65.04% (the derivative's own 65%) and 69.47% | 53.14% and 57.00% |
+| global-route edges over the adjusted capacity | none (the router wrote no congestion report, which it writes only when an edge is over) | 3 (frozen build's layout) |
+| power on the sustained workload, TT, macros estimated | 81.55 mW, of which 2.36 mW leakage | 81.25 mW, of which 2.34 mW leakage |
+| power by unit | transform engine 44.01 mW, sample buffer 21.75, convolver 9.15, tone output 1.68, registers and ports 0.60, sequencer 0.11, clock tree 4.24 (macros by Liberty and by the specification) | see the integration notes |
+| mutants (sign-off's draw) | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 |
+
+Six floorplans were tried on the smaller core (run r16): the released rows leave a band of 16.56 um between the sample
+buffers and the engine row and overflowed there, and the kept one stacks the engine's first delay lines at the east
+edge, opens the channel middles to placement and leaves a 0.288 um gap between stacked macros.
+
+**Release 1.2** (the 900 MHz grade `isic_900`, run r15, commit 134a2e8) and the three earlier levels stay as they
+were signed off; run r18 rebuilt them from the same inputs, and their content keys are unchanged.
 
 The grade `isic_900` is release 1.1's patched RTL built anew from synthesis at 1.111 ns on the updated kit, with
 release 1.1's outline, pins, pin order, macro placement and M8/M9 grid, so the modem top takes it for a 900 MHz `clk`
@@ -35,16 +69,21 @@ pass on sign-off's draw and on seeds 1 to 4 with 26, 26, 26, 27 and 27 of 30 and
 control, the released levels' figures and survivors.
 
 What stays open is listed in [signoff/pending](signoff/pending) as two items of the project's own that sign-off does
-not judge. The first is the design miss `reg_reset_commit` of the frozen and kit-updated builds, which release 1.1
-and the grade fix: a register-port reset that ends while a TWIDDLE_DATA commit waits lets the next request through.
-The testbench run that shows it on those builds is kept and listed in tb/misses.txt. The second is three gcell edges
-of the frozen build, and six of the grade, that exceed the global router's capacity after the flow's layer
-adjustments by one track each, all with free tracks and with detailed routing clean (runs r05 and r12). Run r15 adds
-nothing to either list. The review of release 1.1 also found that overlapping resets must release `rst_n` no earlier
-than `reg_rst_n`, which the interface specification requires of all builds (design review, rows E4 and E5).
+not judge. The first is the design miss `reg_reset_commit` of the frozen and kit-updated builds, which release 1.1,
+the grade and the derivative fix: a register-port reset that ends while a TWIDDLE_DATA commit waits lets the next
+request through. The testbench run that shows it on those builds is kept and listed in tb/misses.txt. The second is
+three gcell edges of the frozen build, and six of the grade, that exceed the global router's capacity after the flow's
+layer adjustments by one track each, all with free tracks and with detailed routing clean (runs r05 and r12); the
+derivative has none. Run r18 adds nothing to either list. The review of release 1.1 also found that overlapping resets
+must release `rst_n` no earlier than `reg_rst_n`, which the interface specification requires of all builds (design
+review, rows E4 and E5). The derivative's clock, reset and test pins sit in the channel of the west sample-buffer pair
+rather than beside it, since the pin step's test for a channel misses channels whose blockages cover only the pin edges
+(specification, section "Area-reduced derivative"); sign-off passes with them there.
 
 History, in short:
 
+- **Release 1.2** (run r15, commit 134a2e8) signed off the grade and the three earlier levels: `SIGNOFF PASS` at all
+  four in `make signoff` (28, 29, 29 and 29 checks passed) and in `make release` (29, 30, 30 and 30).
 - **Release 1.2's test correction** (run r14) fixed the reset_reg run's open-edge step, which at 1.111 ns compared a
   read after a register-port reset with a read from idle at the opposite phase of `clk` (design review, row G5). The
   step now raises the read after a reset at four phases of `clk` and compares each with a read from idle at the phase
@@ -67,39 +106,43 @@ History, in short:
 
 The mutants check passes on sign-off's draw with 26 of 30 and 20 of 20 at every level, at its bar in all modules. On
 four more draws (seeds 1 to 4) it gives 26, 26, 27 and 27 of 30 and 20, 16, 19 and 20 of 20 on the released RTL, on
-release 1.1's patched RTL and on the grade alike. No draw placed a mutant in the new logic of release 1.1, which
+release 1.1's patched RTL and on the grade alike. The derivative has release 1.1's RTL and bench; only sign-off's
+draw ran on it (run r18), with the same 26 of 30, 20 of 20 and survivors as at the other levels. No draw placed a mutant in the new logic of release 1.1, which
 hand-made mutants test instead. Every survivor is argued equivalent in the specification's Verification section,
 which has the tables of draws, so the draws at the bar cannot gain margin from tests. The drc check judges a sample of
-windows (109 of the die's 544 in each build, drawn by sign-off); the other windows were not checked.
+windows (109 of the die's 544 in each of the first four builds and 87 of the derivative's 435, drawn by sign-off);
+the other windows were not checked.
 
 ## Targets and results
 
 Figures come from the sign-off runs of run r15 (a `make signoff` from a fresh clone of 134a2e8 with build/ empty),
 unless the last column names another source. Those of the three released builds equal runs r11 and r13. The grade is
-timed at 1.111 ns against the same limits with the core period and the longest crossing bound at 1.111 ns.
+timed at 1.111 ns against the same limits with the core period and the longest crossing bound at 1.111 ns. The
+area-reduced derivative's figures come from run r18 (a `make signoff` from a fresh clone of 5b39840 with build/
+empty); its outline is its own, fixed for the smaller slot at 65% starting utilization, not the requirements' 53%.
 
-| target | limit | frozen build | kit-updated build | release 1.1 | 900 MHz grade | from |
-|---|---|---|---|---|---|---|
-| setup at SS, every mode | 1.25 ns (grade 1.111 ns), 35 ps uncertainty, 5% OCV | +29.3 ps | +24.0 ps | +24.0 ps | +15.3 ps | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty | +10.3 ps (FF), +32.4 ps (SS) | +12.4 ps (FF), +33.4 ps (SS) | +12.5 ps (FF), +33.4 ps (SS) | +9.7 ps (FF), +30.1 ps (SS) | sign-off slack |
-| port budgets | 450/600/680/560 ps, register port 2.0 ns | met | met | met | met | sign-off sdc, constrained, slack |
-| outline | 2:1, west to east, 53% starting utilization, frozen | die 319.896 x 162.000 um, 53.12% for the present netlist | same (frozen check) | same (frozen check), 53.14% for the patched netlist | release 1.1's (frozen check, floorplan check), 53.33% for its netlist, reported only | goals; floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off routing; floorplan check |
-| static IR drop | at most 2.5% per rail | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.40% (16.8 mV) VDD, 1.90% VSS | sign-off ir, bump array of the integration notes |
-| clock-pin slew at TT | at most 60 ps | 30.1 ps | 30.7 ps | 30.7 ps | 27.7 ps | sign-off clocks |
-| SLVT share | at most 35% of cells | 0.6% (378 of 63,806); 4.4% at synthesis | 0.6% (378 of 64,266) | 0.6% (379 of 64,287) | 8.5% (5,460 of 64,280); 5.5% at synthesis | own SLVT check on the synthesized and final netlists |
-| convolver accumulate | one-cycle loop | one-cycle loop, 888.0 ps of slack with ideal clocks | same logic | same logic | one-cycle loop, 734.2 ps of slack at 1.111 ns | own accumulator-loop check on the synthesized netlist |
-| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 | 16,287 | same RTL | 16,287 | 16,287 | testbench run workload |
-| decision loop, no contention | 12,900 + 8,192/M = 16,996 | 16,310 | same RTL | 16,310 | 16,310 (18.1 us) | testbench run loop |
-| convolver MACs M | 2 to 4 | 2 | 2 | 2 | 2 | testbench |
-| placed cells | about 50,000 | 63,806 (table by unit in the specification) | 64,266 | 64,287 | 64,280 | sign-off placement |
-| DRC, LVS, routing | no class beyond a stock block's; clean | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | sign-off drc, lvs, routing |
-| equivalence | netlist equal to the RTL | pass | pass | pass, final netlist proved equal to the patched RTL | pass, synthesis and final netlist proved equal to its RTL | sign-off equiv, rtl; own equivalence runs |
-| register-port reset with a commit waiting | an access in the first cycle after each reset is handled correctly | miss (reg_reset_commit) | miss (reg_reset_commit) | pass: reset_reg with the commit sweep on the patched RTL, synthesis and final netlist | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist at 1.111 ns (runs r14 and r15) | testbench; sign-off bench and gatesim; runs r14 and r15 |
-| scan | every chain shifts | 8 chains pass | 8 chains pass | 8 chains pass, chain 3 of 1,591 and chain 7 of 85 flops | 8 chains pass, release 1.1's lengths | own scan shift on the final netlist |
-| banned cells | none in the ECO builds | 0 | 0 | 0 | 0 (synthesis, netlist, layout) | own banned-cell check |
-| wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | 108.3 pF | 109.7 pF (updated kit) | sign-off parasitics at SS |
-| power on the workload | | 81.1 mW at TT, macros estimated (integration notes, "Power budget") | 81.3 mW | 81.3 mW | 88.0 mW at 900 MHz | sign-off power |
+| target | limit | frozen build | kit-updated build | release 1.1 | 900 MHz grade | area-reduced derivative | from |
+|---|---|---|---|---|---| --- |---|
+| setup at SS, every mode | 1.25 ns (grade 1.111 ns), 35 ps uncertainty, 5% OCV | +29.3 ps | +24.0 ps | +24.0 ps | +15.3 ps | +43.3 ps | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | +10.3 ps (FF), +32.4 ps (SS) | +12.4 ps (FF), +33.4 ps (SS) | +12.5 ps (FF), +33.4 ps (SS) | +9.7 ps (FF), +30.1 ps (SS) | +10.3 ps (FF), +26.9 ps (SS) | sign-off slack |
+| port budgets | 450/600/680/560 ps, register port 2.0 ns | met | met | met | met | met | sign-off sdc, constrained, slack |
+| outline | 2:1, west to east, 53% starting utilization, frozen | die 319.896 x 162.000 um, 53.12% for the present netlist | same (frozen check) | same (frozen check), 53.14% for the patched netlist | release 1.1's (frozen check, floorplan check), 53.33% for its netlist, reported only | its own, fixed and locked: die 289.44 x 146.88 um, 2:1, 65.04% starting for its netlist against the derivative's own 65% | goals; floorplan check |
+| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | met | sign-off routing; floorplan check |
+| static IR drop | at most 2.5% per rail | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.40% (16.8 mV) VDD, 1.90% VSS | 1.27% (8.9 mV) VDD, 1.11% VSS, its own bump array | sign-off ir, bump array of the integration notes |
+| clock-pin slew at TT | at most 60 ps | 30.1 ps | 30.7 ps | 30.7 ps | 27.7 ps | 32.0 ps | sign-off clocks |
+| SLVT share | at most 35% of cells | 0.6% (378 of 63,806); 4.4% at synthesis | 0.6% (378 of 64,266) | 0.6% (379 of 64,287) | 8.5% (5,460 of 64,280); 5.5% at synthesis | 5.1% (3,253 of 64,202); 4.3% at synthesis (2,360 of 54,807) | own SLVT check on the synthesized and final netlists |
+| convolver accumulate | one-cycle loop | one-cycle loop, 888.0 ps of slack with ideal clocks | same logic | same logic | one-cycle loop, 734.2 ps of slack at 1.111 ns | one-cycle loop, 883.9 ps of slack | own accumulator-loop check on the synthesized netlist |
+| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 | 16,287 | same RTL | 16,287 | 16,287 | 16,287 | testbench run workload |
+| decision loop, no contention | 12,900 + 8,192/M = 16,996 | 16,310 | same RTL | 16,310 | 16,310 (18.1 us) | 16,310 | testbench run loop |
+| convolver MACs M | 2 to 4 | 2 | 2 | 2 | 2 | 2 | testbench |
+| placed cells | about 50,000 | 63,806 (table by unit in the specification) | 64,266 | 64,287 | 64,280 | 64,202 | sign-off placement |
+| DRC, LVS, routing | no class beyond a stock block's; clean | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (87 of 435 windows) | sign-off drc, lvs, routing |
+| equivalence | netlist equal to the RTL | pass | pass | pass, final netlist proved equal to the patched RTL | pass, synthesis and final netlist proved equal to its RTL | pass, synthesis and final netlist proved equal to its RTL | sign-off equiv, rtl; own equivalence runs |
+| register-port reset with a commit waiting | an access in the first cycle after each reset is handled correctly | miss (reg_reset_commit) | miss (reg_reset_commit) | pass: reset_reg with the commit sweep on the patched RTL, synthesis and final netlist | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist at 1.111 ns (runs r14 and r15) | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist (run r18) | testbench; sign-off bench and gatesim; runs r14 and r15 |
+| scan | every chain shifts | 8 chains pass | 8 chains pass | 8 chains pass, chain 3 of 1,591 and chain 7 of 85 flops | 8 chains pass, release 1.1's lengths | 8 chains pass, chains of 1,590 or 1,591 flops and 85 on reg_clk | own scan shift on the final netlist |
+| banned cells | none in the ECO builds | 0 | 0 | 0 | 0 (synthesis, netlist, layout) | 0 (synthesis, netlist, layout) | own banned-cell check |
+| wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | 108.3 pF | 109.7 pF (updated kit) | 111.6 pF (updated kit) | sign-off parasitics at SS |
+| power on the workload | | 81.1 mW at TT, macros estimated (integration notes, "Power budget") | 81.3 mW | 81.3 mW | 88.0 mW at 900 MHz | 81.6 mW | sign-off power |
 
 ## Building and testing
 
@@ -107,7 +150,8 @@ The tools the project needs are the machine's synthesis, place-and-route, simula
 [tools/README.rst](tools/README.rst)), Verilator, OpenROAD, KLayout, Python 3 with numpy and pytest, and the `signoff`
 command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off, for
 `signoff/isic.toml` (frozen build), `signoff/isic_eco.toml` (kit-updated build), `signoff/isic_reset_eco.toml`
-(release 1.1) and `signoff/isic_900.toml` (the 900 MHz grade). Releases 1.1 and 1.2 also need `patch`.
+(release 1.1), `signoff/isic_900.toml` (the 900 MHz grade) and `signoff/isic_compact.toml` (the area-reduced
+derivative). Releases 1.1 to 1.3 also need `patch`.
 
 The test command, which CI runs, is:
 
@@ -118,10 +162,22 @@ coverage, mutants), the flow through placement with its gate on constraints, mac
 check, sign-off's early check on the placed design, and the project's own floorplan, SLVT, accumulator-loop and
 scan-shift checks. For release 1.1 it writes the patched copy of the RTL and testbench and runs sign-off's lock,
 design and bench checks on it. For the 900 MHz grade it runs the same three checks on the grade's source copy, places
-the grade, checks its constraints, macros and supplies, and runs sign-off's early check on the placed design.
+the grade, checks its constraints, macros and supplies, and runs sign-off's early check on the placed design. For the
+area-reduced derivative, whose source is release 1.1's copy and so has its function checks, it synthesizes and places
+the level, checks its constraints, macros and supplies, runs the floorplan check against the derivative's own outline
+and the released pin order, and the same check on a copy one row taller and on a changed pin order, where it must
+fail, and runs sign-off's early check (lock included) on the placed design. After the unit checks and the source
+copies, four groups of steps run side by side: the function checks, those of the two source copies, isic's flow, and
+the grade's flow followed by the derivative's.
 
-`make signoff` rebuilds the four builds from the sources to GDS and their hand-off views, runs
-`signoff run --record` on the four levels and then the project's own checks (floorplan, scan shift through every
+Where each level is checked: `isic` in CI (function, flow through placement, early check) and in `make signoff`;
+`isic_eco` in `make signoff` (it is the frozen build's routed database after the kit ECO, with no stage of its own to
+place); `isic_reset_eco` in CI (lock, design, bench on its source copy) and in `make signoff`; `isic_900` and
+`isic_compact` in CI (function on their source copies, flow through placement, early check) and in `make signoff`.
+Every level's whole sign-off and its release bars run in `make signoff` and `make release` only.
+
+`make signoff` rebuilds the five builds from the sources to GDS and their hand-off views, runs
+`signoff run --record` on the five levels and then the project's own checks (floorplan, scan shift through every
 chain, SLVT share, accumulator loop, equivalence, four-state, banned cells, the worst-path and clock-tree reports and
 the power by unit of each ECO build). For release 1.1 these are the floorplan and chain checks on its final DEF, the
 scan shift and four-state runs on its final netlist, the banned-cell check on its synthesis and layout, and the
@@ -130,11 +186,15 @@ reset_reg run's open-edge step against two hand-made register-side mutants at 1.
 fail it while the patched copy passes (`make open-edge-mutants`). The grade gets
 the same checks, the SLVT share of its synthesized and final netlists, the accumulator loop at 1.111 ns, and the
 floorplan check against release 1.1's layout, also on a copy with the outline moved, where it must fail
-(`make grade-checks`). `make release` then runs `signoff run --release` on the four levels, the release bars, under
-which nothing may be open. Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside:
+(`make grade-checks`). The derivative gets the same checks, with the floorplan check against its own outline, 65%
+and the released pin order, also on a copy one row taller and on a changed pin order, where it must fail
+(`make compact-checks`), and its worst-path and power-by-unit reports. `make release` then runs
+`signoff run --release` on the five levels, the release bars, under which nothing may be open. Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside:
 abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, stand-alone SDC by mode, pin order),
 `make kit-eco`, `make eco`, `make eco-gds`, `make views-eco`, `make reset-eco-source`, `make reset-eco-synth`,
 `make reset-eco`, `make reset-eco-gds`, `make views-reset-eco`, `make reset-eco-picture`, `make grade-synth`,
-`make grade-place`, `make grade-gds`, `make grade-views`, `make grade-picture`, `make grade-early`, `make check-banned`, `make timing-paths`,
+`make grade-place`, `make grade-gds`, `make grade-views`, `make grade-picture`, `make grade-early`, `make compact-synth`,
+`make compact-place`, `make compact-route`, `make compact-gds`, `make compact-views`, `make compact-picture`,
+`make compact-early`, `make compact-checks`, `make check-banned`, `make timing-paths`,
 `make pin-order`, `make equivalence`, `make check-floorplan`, `make power-by-unit` and `make picture`. Every
 stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
