@@ -251,18 +251,18 @@ Power by unit (``make compact-power-by-unit``, build/isic_compact/reports/power_
 CI
 --
 
-CI (``.ci/run``) on a clean clone of 4d9d759, the commit of run r17, with HOME unset and the default of 8 threads,
-passed all 26 steps in 610 s (10 min 10 s), against the requirements' aim of 20 minutes (1,200 s, review row C4). It
-ran beside other work on the machine (a partial sign-off of the derivative at 8 jobs and three layout runs at 4
-threads), so its time is an upper figure for an idle machine. Step times as the log gives them, in order of the
-groups that run side by side after the unit checks (model 3 s, engine unit 10 s, datapath unit 25 s, four-state 0 s)
-and the source copies (21 s):
+CI (``.ci/run``) on a clean clone of 654ee7f, the commit that opens the README with this run (its build inputs are
+those of 5b39840), with HOME unset, build/ a link to an empty folder and the default of 8 threads, passed all 26
+steps in 478 s (7 min 58 s, 05:16:26 to 05:24:24 UTC) on an otherwise idle machine, against the requirements' aim of
+20 minutes (1,200 s, review row C4). Step times as the log gives them, in order of the groups that run side by side
+after the unit checks (model 3 s, engine unit 8 s, datapath unit 27 s, four-state 0 s) and the source copies (22 s):
 
-* function checks: function 281 s, known misses 101 s
-* the source copies' checks: release 1.1 47 s, grade 55 s
-* isic's flow: place 57 s, placed-design check 48 s, equivalence 42 s, early check 170 s, floorplan 19 s, SLVT 1 s,
-  accumulator loop 2 s, scan shift 96 s
-* the grade's flow, then the derivative's: grade place 57 s, placed-design check 48 s, early check 183 s; derivative
-  place 40 s, placed-design check 42 s, floorplan 18 s, moved outline 18 s, changed pin order 16 s, early check 127 s
+* function checks: function 208 s, known misses 88 s
+* the source copies' checks: release 1.1 48 s, grade 42 s
+* isic's flow: place 45 s, placed-design check 34 s, equivalence 27 s, early check 119 s, floorplan 12 s, SLVT 1 s,
+  accumulator loop 2 s, scan shift 84 s
+* the grade's flow, then the derivative's: grade place 47 s, placed-design check 34 s, early check 122 s; derivative
+  place 32 s, placed-design check 34 s, floorplan 10 s, moved outline 10 s, changed pin order 12 s, early check 114 s
 
-The last group is the longest, about 580 s, of which the derivative's steps take about 260 s.
+The last group is the longest, about 415 s, of which the derivative's steps take about 212 s. The earlier CI run on
+a clean clone of 4d9d759 (run r17's commit) passed the same 26 steps in 610 s beside other work on the machine.

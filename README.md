@@ -168,7 +168,8 @@ the level, checks its constraints, macros and supplies, runs the floorplan check
 and the released pin order, and the same check on a copy one row taller and on a changed pin order, where it must
 fail, and runs sign-off's early check (lock included) on the placed design. After the unit checks and the source
 copies, four groups of steps run side by side: the function checks, those of the two source copies, isic's flow, and
-the grade's flow followed by the derivative's.
+the grade's flow followed by the derivative's. On a clean clone of 654ee7f with HOME unset it passed its 26 steps in
+478 s on an otherwise idle machine, against the 20-minute aim of 1,200 s (run r18).
 
 Where each level is checked: `isic` in CI (function, flow through placement, early check) and in `make signoff`;
 `isic_eco` in `make signoff` (it is the frozen build's routed database after the kit ECO, with no stage of its own to
