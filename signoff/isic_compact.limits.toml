@@ -78,6 +78,16 @@ output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The register-port reset is a reset, not a transfer of the register port: it takes the resets' budget against each
+# clock that it reaches.
+[[timing.port]]
+name = ["reg_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["reg_*"]
 modes = ["func"]
