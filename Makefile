@@ -849,3 +849,36 @@ compact-timing-paths:
 compact-power-by-unit:
 	$(MAKE) power-by-unit BUILD=$(COMPACT_BUILD) SIGNOFF_RUN=build/signoff/isic_compact POWER_LIMITS=signoff/isic_compact.limits.toml
 endif
+
+#### Metal-only ECO of the derivative (release 1.4)
+# isic_compact_eco is the derivative's routed base with the reset-order fix made in metal, by reconnecting spare cells.
+# Its source is release 1.1's patched copy with the patches of eco/isic_compact_eco applied on top, in name order.
+
+COMPACT_ECO_BUILD ?= build/isic_compact_eco
+COMPACT_ECO_SOURCE = $(COMPACT_ECO_BUILD)/src
+COMPACT_ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/isic_compact_eco/*.patch))
+COMPACT_ECO_RTL := $(patsubst rtl/%,$(COMPACT_ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+.PHONY: compact-eco-source
+
+ifneq ($(abspath $(COMPACT_ECO_BUILD)),$(abspath $(BUILD)))
+compact-eco-source: $(COMPACT_ECO_SOURCE)/patched.done
+
+$(COMPACT_ECO_SOURCE).key: FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value compact_eco_sources))
+	@{ patch --version | head -n 1; sha256sum $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/*.sh) $(COMPACT_ECO_PATCHES) $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define compact_eco_sources
+	rm -rf $(COMPACT_ECO_SOURCE)
+	mkdir -p $(COMPACT_ECO_SOURCE)
+	cp -r rtl tb $(COMPACT_ECO_SOURCE)/
+	for file in $(COMPACT_ECO_PATCHES); do \
+	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $(COMPACT_ECO_SOURCE) < $$file || exit 1; \
+	done
+endef
+
+$(COMPACT_ECO_SOURCE)/patched.done: $(COMPACT_ECO_SOURCE).key
+	$(compact_eco_sources)
+	cp $< $@
+endif
