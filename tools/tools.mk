@@ -119,11 +119,11 @@ define run_compact_synthesis
 	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(COMPACT_BUILD)/synth.log || true
 endef
 
-# Synthesis of the derivative's ECO level: release 1.4's patched copy, with the ECO level's constraints, by the same
-# script and kit copy as the derivative
+# Synthesis of the derivative's ECO level: release 1.4's patched copy, with the ECO level's functional constraints as
+# the copy holds them, by the same script and kit copy as the derivative
 define run_compact_eco_synthesis
 	mkdir -p $(COMPACT_ECO_BUILD)
-	ISIC_SDC=$(abspath constraints/isic_compact_eco/isic_func.sdc) ISIC_KIT_LIB_DIR=$(abspath $(KIT_ECO)/lib) \
+	ISIC_SDC=$(abspath $(COMPACT_ECO_SOURCE)/constraints/isic_func.sdc) ISIC_KIT_LIB_DIR=$(abspath $(KIT_ECO)/lib) \
 	ISIC_KIT_LAYER_RC=$(abspath $(KIT_ECO)/setRC.tcl) \
 	gatesyn --run-record $(COMPACT_ECO_BUILD)/synth.run.json tools/synth_grade.tcl $(COMPACT_ECO_BUILD) $(THREADS) $(COMPACT_ECO_RTL) \
 	  > $(COMPACT_ECO_BUILD)/synth.log 2>&1 || { tail -n 30 $(COMPACT_ECO_BUILD)/synth.log; exit 1; }
