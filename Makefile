@@ -858,15 +858,18 @@ COMPACT_ECO_BUILD ?= build/isic_compact_eco
 COMPACT_ECO_SOURCE = $(COMPACT_ECO_BUILD)/src
 COMPACT_ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/isic_compact_eco/*.patch))
 COMPACT_ECO_RTL := $(patsubst rtl/%,$(COMPACT_ECO_SOURCE)/rtl/%,$(RTL_FILES))
+COMPACT_ECO_SDC = constraints/isic_compact_eco/isic_func.sdc constraints/isic_compact_eco/reg_reset_func.sdc \
+  constraints/isic_compact_eco/isic_shift.sdc constraints/isic_compact_eco/reg_reset_shift.sdc \
+  constraints/isic_func.sdc constraints/isic_shift.sdc constraints/isic_common.sdc
 
-.PHONY: compact-eco-source
+.PHONY: compact-eco-source compact-eco-synth
 
 ifneq ($(abspath $(COMPACT_ECO_BUILD)),$(abspath $(BUILD)))
 compact-eco-source: $(COMPACT_ECO_SOURCE)/patched.done
 
 $(COMPACT_ECO_SOURCE).key: FORCE
 	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value compact_eco_sources))
-	@{ patch --version | head -n 1; sha256sum $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/*.sh) $(COMPACT_ECO_PATCHES) $@.recipe; } > $@.new
+	@{ patch --version | head -n 1; sha256sum $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/*.sh) $(COMPACT_ECO_PATCHES) $(COMPACT_ECO_SDC) $@.recipe; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define compact_eco_sources
@@ -876,9 +879,56 @@ define compact_eco_sources
 	for file in $(COMPACT_ECO_PATCHES); do \
 	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $(COMPACT_ECO_SOURCE) < $$file || exit 1; \
 	done
+	mkdir -p $(COMPACT_ECO_SOURCE)/constraints
+	cp constraints/isic_common.sdc $(COMPACT_ECO_SOURCE)/constraints/
+	cat constraints/isic_func.sdc constraints/isic_compact_eco/reg_reset_func.sdc > $(COMPACT_ECO_SOURCE)/constraints/isic_func.sdc
 endef
 
 $(COMPACT_ECO_SOURCE)/patched.done: $(COMPACT_ECO_SOURCE).key
 	$(compact_eco_sources)
 	cp $< $@
+
+# Synthesis of the patched copy, which sign-off's equivalence compares with the ECO's netlist. Synthesis reads an SDC
+# only from its own folder, so the copy holds the functional constraints joined into one file.
+compact-eco-synth: $(COMPACT_ECO_BUILD)/synth.v
+
+$(COMPACT_ECO_BUILD)/synth.key: $(COMPACT_ECO_SOURCE)/patched.done $(KIT_ECO)/kit_update.txt FORCE
+	$(call content_key,$(COMPACT_ECO_RTL) $(COMPACT_ECO_SOURCE)/constraints/isic_func.sdc tools/synth_grade.tcl $(KIT_ECO)/kit_update.txt,$(value run_compact_eco_synthesis))
+
+$(COMPACT_ECO_BUILD)/synth.v: $(COMPACT_ECO_BUILD)/synth.key
+	$(run_compact_eco_synthesis)
+
+# The ECO stage, on the base's final database
+# It reconnects spare cells and routes only the nets whose pins changed; no cell is placed, moved, sized, added or
+# removed.
+.PHONY: compact-eco compact-eco-gds compact-eco-picture
+compact-eco: $(COMPACT_ECO_BUILD)/final.odb
+compact-eco-gds: $(COMPACT_ECO_BUILD)/final.gds
+
+COMPACT_ECO_START = $(COMPACT_BUILD)/final.odb
+COMPACT_ECO_INPUTS = $(COMPACT_ECO_START) flow/settings.tcl flow/isic_compact/settings.tcl flow/isic_compact_eco/settings.tcl \
+  flow/isic_compact/report.tcl flow/isic_compact_eco/eco.tcl $(COMPACT_ECO_SDC) $(KIT_ECO)/kit_update.txt
+COMPACT_ECO_RESULTS = $(COMPACT_ECO_BUILD)/final.odb $(COMPACT_ECO_BUILD)/final.def $(COMPACT_ECO_BUILD)/final.v
+
+$(COMPACT_ECO_BUILD)/eco.key: $(COMPACT_ECO_START) $(KIT_ECO)/kit_update.txt FORCE
+	$(call layout_key,$(COMPACT_ECO_INPUTS),$(value run_layout))
+
+$(COMPACT_ECO_RESULTS): private BUILD = $(COMPACT_ECO_BUILD)
+$(COMPACT_ECO_RESULTS): export ISIC_START_DB = $(abspath $(COMPACT_ECO_START))
+$(COMPACT_ECO_RESULTS): export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
+$(COMPACT_ECO_RESULTS) &: $(COMPACT_ECO_BUILD)/eco.key
+	$(call run_layout,flow/isic_compact_eco/eco.tcl,eco)
+	grep -E '^(spare_|moved_pin|nets_|cells_|route_|base |eco |limits )' $(COMPACT_ECO_BUILD)/reports/eco_update.txt
+
+$(COMPACT_ECO_BUILD)/gds.key: $(COMPACT_ECO_BUILD)/final.def FORCE
+	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value stream_gds))
+	@{ klayout -v; sha256sum $(COMPACT_ECO_BUILD)/eco.key scripts/gds_merge.py $@.recipe; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COMPACT_ECO_BUILD)/final.gds: private BUILD = $(COMPACT_ECO_BUILD)
+$(COMPACT_ECO_BUILD)/final.gds: $(COMPACT_ECO_BUILD)/gds.key
+	$(stream_gds)
+
+compact-eco-picture: $(COMPACT_ECO_BUILD)/final.def scripts/layout_picture.tcl
+	$(call draw_picture,$<,$(COMPACT_ECO_BUILD)/final.png)
 endif

@@ -1,10 +1,3 @@
-# Scan shift mode of isic_compact_eco. Times in ps, loads in fF.
+# Scan shift mode of isic_compact_eco: the released constraints and the core's sample of the register-port reset
 source [file join [file dirname [info script]] .. isic_shift.sdc]
-
-# Register-port reset into the core
-# As in functional mode, the pin is also timed against clk, with the shift budget of every port.
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 -add_delay [get_ports reg_rst_n]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports reg_rst_n]
-# The reg_clk-launched copy of the pin's path into clk is not timed, because the clk budget above bounds it.
-set_false_path -from [get_clocks reg_clk] -through [get_ports reg_rst_n] -to [get_clocks clk]
+source [file join [file dirname [info script]] reg_reset_shift.sdc]
