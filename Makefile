@@ -918,7 +918,7 @@ $(COMPACT_ECO_RESULTS): export ISIC_START_DB = $(abspath $(COMPACT_ECO_START))
 $(COMPACT_ECO_RESULTS): export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
 $(COMPACT_ECO_RESULTS) &: $(COMPACT_ECO_BUILD)/eco.key
 	$(call run_layout,flow/isic_compact_eco/eco.tcl,eco)
-	grep -E '^(spare_|moved_pin|nets_|cells_|route_|base |eco |limits )' $(COMPACT_ECO_BUILD)/reports/eco_update.txt
+	grep -E '^(spare_|hold_buffer|moved_pin|nets_|cells_|route_|base |edit |limits )' $(COMPACT_ECO_BUILD)/reports/eco_update.txt
 
 $(COMPACT_ECO_BUILD)/gds.key: $(COMPACT_ECO_BUILD)/final.def FORCE
 	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value stream_gds))
@@ -931,4 +931,98 @@ $(COMPACT_ECO_BUILD)/final.gds: $(COMPACT_ECO_BUILD)/gds.key
 
 compact-eco-picture: $(COMPACT_ECO_BUILD)/final.def scripts/layout_picture.tcl
 	$(call draw_picture,$<,$(COMPACT_ECO_BUILD)/final.png)
+
+# Own checks of the ECO level
+.PHONY: compact-eco-checks compact-eco-routes compact-eco-routes-untouched compact-eco-equivalence compact-eco-scan \
+  compact-eco-chain-lengths compact-eco-chain-lengths-changed compact-eco-four-state compact-eco-slvt compact-eco-banned \
+  compact-eco-floorplan
+compact-eco-checks:
+	@status=0; \
+	$(MAKE) compact-eco-routes || status=1; \
+	$(MAKE) compact-eco-routes-untouched || status=1; \
+	$(MAKE) compact-eco-floorplan || status=1; \
+	$(MAKE) compact-eco-scan || status=1; \
+	$(MAKE) compact-eco-chain-lengths || status=1; \
+	$(MAKE) compact-eco-chain-lengths-changed || status=1; \
+	$(MAKE) compact-eco-four-state || status=1; \
+	$(MAKE) compact-eco-slvt || status=1; \
+	$(MAKE) compact-eco-banned || status=1; \
+	$(MAKE) compact-eco-equivalence || status=1; \
+	exit $$status
+
+# Only the nets that the ECO lists as rerouted or new may have new wiring; cells, pins and supply wiring stay equal.
+compact-eco-routes: $(COMPACT_ECO_BUILD)/final.def $(COMPACT_BUILD)/final.def
+	python3 scripts/def_routes.py $(COMPACT_BUILD)/final.def $(COMPACT_ECO_BUILD)/final.def \
+	  --allowed $(COMPACT_ECO_BUILD)/reports/eco_update.txt
+
+# The same comparison must fail when one rerouted net is left off the list.
+compact-eco-routes-untouched: $(COMPACT_ECO_BUILD)/final.def $(COMPACT_BUILD)/final.def
+	@mkdir -p $(COMPACT_ECO_BUILD)/bad
+	awk '/^rerouted / && !dropped { dropped = 1; next } { print } END { exit !dropped }' \
+	  $(COMPACT_ECO_BUILD)/reports/eco_update.txt > $(COMPACT_ECO_BUILD)/bad/eco_update.txt
+	@if python3 scripts/def_routes.py $(COMPACT_BUILD)/final.def $(COMPACT_ECO_BUILD)/final.def \
+	    --allowed $(COMPACT_ECO_BUILD)/bad/eco_update.txt > $(COMPACT_ECO_BUILD)/bad/def_routes.log 2>&1; then \
+	  echo "route comparison with a rerouted net left off the list: not caught"; exit 1; \
+	else \
+	  grep '^FAIL' $(COMPACT_ECO_BUILD)/bad/def_routes.log; echo "route comparison with a rerouted net left off the list: FAIL as expected"; \
+	fi
+
+compact-eco-floorplan: $(COMPACT_ECO_BUILD)/final.def
+	$(COMPACT_FLOORPLAN_CHECK) CHECK_DEF=$(COMPACT_ECO_BUILD)/final.def CHECK_NETLIST=$(COMPACT_ECO_BUILD)/synth.v \
+	  ISIC_BUILD_DIR=$(abspath $(COMPACT_ECO_BUILD)) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(COMPACT_ECO_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(COMPACT_ECO_BUILD)/logs/check_floorplan.log; exit $$status
+
+compact-eco-scan: $(COMPACT_ECO_BUILD)/final.v
+	SCAN_WORK=$(COMPACT_ECO_BUILD)/scan bash scripts/scan_shift.sh --netlist $(COMPACT_ECO_BUILD)/final.v
+
+# Chains keep the base's lengths, so an ECO that used a spare flop changed no chain.
+define compare_chain_lengths
+	awk '$$1 == "chain" { print $$2, $$3 }' $(1) > $(COMPACT_ECO_BUILD)/scan/base_lengths.txt
+	awk '$$1 == "chain" { print $$2, $$3 }' $(2) > $(COMPACT_ECO_BUILD)/scan/eco_lengths.txt
+	test -s $(COMPACT_ECO_BUILD)/scan/base_lengths.txt
+	paste -d ' ' $(COMPACT_ECO_BUILD)/scan/base_lengths.txt $(COMPACT_ECO_BUILD)/scan/eco_lengths.txt | \
+	  awk '{ printf "chain %s: base %s, ECO %s\n", $$1, $$2, $$4; if ($$1 != $$3 || $$2 != $$4) bad = 1 } END { exit bad }'
+endef
+
+compact-eco-chain-lengths:
+	test -s $(COMPACT_BUILD)/scan/chains.txt && test -s $(COMPACT_ECO_BUILD)/scan/chains.txt
+	$(call compare_chain_lengths,$(COMPACT_BUILD)/scan/chains.txt,$(COMPACT_ECO_BUILD)/scan/chains.txt)
+
+# The comparison must fail on a chain file with one flop more in chain 7.
+compact-eco-chain-lengths-changed:
+	@mkdir -p $(COMPACT_ECO_BUILD)/bad
+	awk '$$1 == "chain" && $$2 == 7 { $$3 = $$3 + 1 } { print }' $(COMPACT_ECO_BUILD)/scan/chains.txt > $(COMPACT_ECO_BUILD)/bad/chains.txt
+	@if ( $(call compare_chain_lengths,$(COMPACT_BUILD)/scan/chains.txt,$(COMPACT_ECO_BUILD)/bad/chains.txt) ) > /dev/null 2>&1; then \
+	  echo "chain lengths with one more flop in chain 7: not caught"; exit 1; \
+	else \
+	  echo "chain lengths with one more flop in chain 7: FAIL as expected"; \
+	fi
+
+compact-eco-four-state: private BUILD = $(COMPACT_ECO_BUILD)
+compact-eco-four-state: $(COMPACT_ECO_BUILD)/final.v
+	$(call run_four_state_netlist,$(COMPACT_ECO_BUILD)/final.v,$(COMPACT_ECO_BUILD)/scan)
+
+compact-eco-slvt: $(COMPACT_ECO_BUILD)/synth.v $(COMPACT_ECO_BUILD)/final.v
+	@status=0; \
+	python3 scripts/slvt_share.py $(COMPACT_ECO_BUILD)/synth.v || status=1; \
+	python3 scripts/slvt_share.py $(COMPACT_ECO_BUILD)/final.v || status=1; \
+	exit $$status
+
+compact-eco-banned: $(COMPACT_ECO_BUILD)/synth.v $(COMPACT_ECO_BUILD)/final.v $(COMPACT_ECO_BUILD)/final.def
+	python3 scripts/check_banned.py $(COMPACT_ECO_BUILD)/synth.v $(COMPACT_ECO_BUILD)/final.v $(COMPACT_ECO_BUILD)/final.def
+
+# Equivalence of the synthesis and of the ECO's netlist with the patched RTL
+compact-eco-equivalence: $(COMPACT_ECO_BUILD)/final_equivalence.pass
+	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) RTL_FILES="$(COMPACT_ECO_RTL)" equivalence
+
+$(COMPACT_ECO_BUILD)/final_equivalence.key: $(COMPACT_ECO_BUILD)/final.v FORCE
+	$(call content_key,$(COMPACT_ECO_BUILD)/final.v $(COMPACT_ECO_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
+
+$(COMPACT_ECO_BUILD)/final_equivalence.pass: private BUILD = $(COMPACT_ECO_BUILD)
+$(COMPACT_ECO_BUILD)/final_equivalence.pass: private RTL_FILES = $(COMPACT_ECO_RTL)
+$(COMPACT_ECO_BUILD)/final_equivalence.pass: $(COMPACT_ECO_BUILD)/final_equivalence.key
+	@rm -f $@
+	$(call run_final_equivalence,$(COMPACT_ECO_BUILD)/final.v,$(shell mkdir -p $(COMPACT_ECO_BUILD) && readlink -f $(COMPACT_ECO_BUILD))/final_equivalence)
+	cp $< $@
 endif

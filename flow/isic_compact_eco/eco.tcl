@@ -11,6 +11,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_corner_libraries
 read_db $start_db
 set block [ord::get_db_block]
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -286,27 +287,83 @@ foreach item $moved_pins {
 }
 
 # Nets whose pins changed lose their wires and are routed again; all others keep theirs.
-set rerouted_nets {}
-set new_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name]} {
-    lappend new_nets $name
-  } elseif {[dict get $nets_before $name] ne [net_state $net]} {
-    if {[$net getWire] ne "NULL"} {
+proc net_states {} {
+  set states [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set states [$net getName] [net_state $net]
+    }
+  }
+  return $states
+}
+
+proc route_changed_nets {before step} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [net_state $net] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/eco_$step.drc.rpt -verbose 0
+  set drc_file [open $::report_dir/eco_$step.drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $drc_file]]
+  close $drc_file
+  return $violations
+}
+
+set route_violations [route_changed_nets $nets_before edit]
+extracted_timing edit
+
+# Hold on the new inputs
+# An input of the fix that misses hold gets the nearest free spare buffer in front of it, and only the nets around
+# it are routed again, since no cell may be added or sized.
+proc sta_pin {inst pin} {
+  get_pins "[string map {[ \\[ ] \\]} [plain_name $inst]]/$pin"
+}
+
+set new_inputs {}
+foreach role {reg_rst_n_sync_stage1 reg_rst_n_sync_stage2 reg_reset_hold} {
+  lappend new_inputs [[dict get $used_spares $role] findITerm D]
+}
+foreach item $moved_pins {
+  lappend new_inputs [lindex $item 0]
+}
+set hold_buffers {}
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach iterm $new_inputs {
+    set slack [get_property [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] slack_min]
+    if {$slack < $hold_margin} {
+      lappend short $iterm
+    }
+  }
+  if {![llength $short]} break
+  set before [net_states]
+  global_route -start_incremental
+  foreach iterm $short {
+    set buffer [take_spare hold_buffer_[llength $hold_buffers] BUFx2*]
+    connect_pin $buffer A [$iterm getNet]
+    set buffered_net [new_net eco_hold_[llength $hold_buffers]]
+    connect_pin $buffer Y $buffered_net
+    $iterm disconnect
+    $iterm connect $buffered_net
+    lappend hold_buffers [list [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] [$buffer getName]]
+  }
+  incr route_violations [route_changed_nets $before hold_$round]
+  extracted_timing edit
+}
+
+set rerouted_nets {}
+set new_nets {}
+dict for {name state} [net_states] {
+  if {![dict exists $nets_before $name]} {
+    lappend new_nets $name
+  } elseif {[dict get $nets_before $name] ne $state} {
     lappend rerouted_nets $name
   }
 }
-
-# Routing
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 0
-set drc_file [open $report_dir/eco.drc.rpt]
-set route_violations [regexp -all -line {^violation type:} [read $drc_file]]
-close $drc_file
 
 # No cell may have moved, changed or come and gone, fill included.
 set cell_changes {}
@@ -326,7 +383,6 @@ if {[llength $cell_changes]} {
   error "the ECO changed cells: [lrange $cell_changes 0 19]"
 }
 
-extracted_timing eco
 
 # Reports
 source $flow_dir/report.tcl
@@ -343,6 +399,9 @@ dict for {role inst} $used_spares {
   lassign [$inst getLocation] x y
   puts $report [format "spare_used %s %s %s %.3f %.3f" $role [$inst getName] [[$inst getMaster] getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+foreach item $hold_buffers {
+  puts $report "hold_buffer [lindex $item 0] [lindex $item 1]"
 }
 foreach item $moved_pins {
   set iterm [lindex $item 0]
@@ -364,23 +423,19 @@ puts $report "nets_rerouted [llength $rerouted_nets]"
 puts $report "nets_new [llength $new_nets]"
 puts $report "route_violations $route_violations"
 puts $report [format "%-6s %-6s %10s %10s %10s" step corner setup_wns setup_tns hold_wns]
-foreach step {base eco} {
+foreach step {base edit} {
   foreach corner {slow fast} {
     lassign [dict get $timing $step $corner] setup_wns setup_tns hold_wns
     puts $report [format "%-6s %-6s %10.1f %10.1f %10.1f" $step $corner $setup_wns $setup_tns $hold_wns]
   }
 }
-foreach step {base eco} {
+foreach step {base edit} {
   lassign [dict get $timing $step limits] slew capacitance fanout
   puts $report "limits $step slew $slew capacitance $capacitance fanout $fanout"
 }
 close $report
 
 # Paths through the new logic at both corners
-proc sta_pin {inst pin} {
-  get_pins "[string map {[ \\[ ] \\]} [plain_name $inst]]/$pin"
-}
-
 set new_pins {}
 foreach role {reg_rst_n_sync_stage1 reg_rst_n_sync_stage2 reg_reset_hold} {
   lappend new_pins [sta_pin [dict get $used_spares $role] D]
