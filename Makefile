@@ -39,6 +39,18 @@ LAYOUT_SETTINGS = flow/settings.tcl flow/isic_compact/settings.tcl $(KIT_ECO)/ki
 LAYOUT_SDC = constraints/isic_compact/isic_func_layout.sdc constraints/isic_func.sdc constraints/isic_common.sdc
 export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
 endif
+# The derivative's ECO level (section "Metal-only ECO of the derivative" below) has no stages of its own but its
+# views, which read the ECO level's constraints as its source copy joins them.
+COMPACT_ECO_BUILD ?= build/isic_compact_eco
+ifeq ($(abspath $(COMPACT_ECO_BUILD)),$(abspath $(BUILD)))
+COMPACT_ECO_MODE := 1
+STAGE_DIR = flow/isic_compact_eco
+LAYOUT_SETTINGS = flow/settings.tcl flow/isic_compact/settings.tcl flow/isic_compact_eco/settings.tcl \
+  $(KIT_ECO)/kit_update.txt doc/isic_pin_order.csv
+LAYOUT_SDC = $(COMPACT_ECO_BUILD)/src/constraints/isic_func.sdc constraints/isic_common.sdc
+SHIFT_SDC = $(COMPACT_ECO_BUILD)/src/constraints/isic_shift.sdc
+export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
+endif
 
 # Content keys
 # A stage runs again when the hash of its inputs, its own recipe or the tool versions change, not when a
@@ -854,7 +866,6 @@ endif
 # isic_compact_eco is the derivative's routed base with the reset-order fix made in metal, by reconnecting spare cells.
 # Its source is release 1.1's patched copy with the patches of eco/isic_compact_eco applied on top, in name order.
 
-COMPACT_ECO_BUILD ?= build/isic_compact_eco
 COMPACT_ECO_SOURCE = $(COMPACT_ECO_BUILD)/src
 COMPACT_ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/isic_compact_eco/*.patch))
 COMPACT_ECO_RTL := $(patsubst rtl/%,$(COMPACT_ECO_SOURCE)/rtl/%,$(RTL_FILES))
@@ -882,6 +893,7 @@ define compact_eco_sources
 	mkdir -p $(COMPACT_ECO_SOURCE)/constraints
 	cp constraints/isic_common.sdc $(COMPACT_ECO_SOURCE)/constraints/
 	cat constraints/isic_func.sdc constraints/isic_compact_eco/reg_reset_func.sdc > $(COMPACT_ECO_SOURCE)/constraints/isic_func.sdc
+	cat constraints/isic_shift.sdc constraints/isic_compact_eco/reg_reset_shift.sdc > $(COMPACT_ECO_SOURCE)/constraints/isic_shift.sdc
 endef
 
 $(COMPACT_ECO_SOURCE)/patched.done: $(COMPACT_ECO_SOURCE).key
@@ -907,7 +919,7 @@ compact-eco-gds: $(COMPACT_ECO_BUILD)/final.gds
 
 COMPACT_ECO_START = $(COMPACT_BUILD)/final.odb
 COMPACT_ECO_INPUTS = $(COMPACT_ECO_START) flow/settings.tcl flow/isic_compact/settings.tcl flow/isic_compact_eco/settings.tcl \
-  flow/isic_compact/report.tcl flow/isic_compact_eco/eco.tcl $(COMPACT_ECO_SDC) $(KIT_ECO)/kit_update.txt
+  flow/isic_compact_eco/report.tcl flow/isic_compact_eco/eco.tcl $(COMPACT_ECO_SDC) $(KIT_ECO)/kit_update.txt
 COMPACT_ECO_RESULTS = $(COMPACT_ECO_BUILD)/final.odb $(COMPACT_ECO_BUILD)/final.def $(COMPACT_ECO_BUILD)/final.v
 
 $(COMPACT_ECO_BUILD)/eco.key: $(COMPACT_ECO_START) $(KIT_ECO)/kit_update.txt FORCE
@@ -928,6 +940,14 @@ $(COMPACT_ECO_BUILD)/gds.key: $(COMPACT_ECO_BUILD)/final.def FORCE
 $(COMPACT_ECO_BUILD)/final.gds: private BUILD = $(COMPACT_ECO_BUILD)
 $(COMPACT_ECO_BUILD)/final.gds: $(COMPACT_ECO_BUILD)/gds.key
 	$(stream_gds)
+
+# Views with the kit copy's Liberty, extraction rules and layer values, as the derivative's. The database is the ECO's,
+# taken as it stands.
+.PHONY: compact-eco-views
+compact-eco-views: $(COMPACT_ECO_SOURCE)/patched.done $(COMPACT_ECO_BUILD)/final.odb
+	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) -o $(COMPACT_ECO_BUILD)/final.odb \
+	  ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
+	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
 
 compact-eco-picture: $(COMPACT_ECO_BUILD)/final.def scripts/layout_picture.tcl
 	$(call draw_picture,$<,$(COMPACT_ECO_BUILD)/final.png)

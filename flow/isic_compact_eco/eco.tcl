@@ -1,7 +1,7 @@
 # Metal-only ECO of isic_compact: the reset-order fix made with the base's spare cells
 source [file join [file dirname [info script]] settings.tcl]
 
-set start_db [file normalize [setting_from_env ISIC_START_DB $root_dir/build/isic_compact/final.odb]]
+set start_db [file normalize [setting_from_env ISIC_START_DB $project_dir/build/isic_compact/final.odb]]
 
 # Design
 read_lef $tech_lef
