@@ -460,7 +460,8 @@ The state of the block is unknown at power-up, so its outputs are undefined unti
 ``tvalid``, ``tready`` or ``reg_ack`` can be high in the first four cycles of its domain's clock after the reset is
 first asserted, and a beat transferred then has no meaning. Both resets must therefore be applied after power-up,
 for at least their minimum length, before any traffic, and ``rst_n`` must rise no earlier than ``reg_rst_n`` (see
-"Both resets").
+"Both resets"). The ECO build of release 1.4 (``isic_compact_eco``) drops the order and has a power-up rule of its own
+(see "Reset release order" below).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -510,7 +511,7 @@ reset within 17.5 ns of a minimum-length ``rst_n`` pulse, but the register side 
 side held before its reset (at power-up, one in the random start state), and it can load the address and write data
 while the register-side reset is clearing them, which performs a write that the host never issued. Released in this
 order, the register side has cleared its request long before the core side takes requests again. The rule holds for
-every build.
+every build but release 1.4's ECO build, which holds the core side itself (see "Reset release order").
 
 An access that meets a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,6 +606,40 @@ follow from the period change:
   8.9 ns at 900 MHz.
 * The paths that cross between the register port and the core are bounded to one core period, 1.111 ns, as in
   release 1.1 at its period. The host sees the same handshake.
+
+Reset release order (release 1.4)
+---------------------------------
+
+The ECO build of the area-reduced derivative, ``isic_compact_eco``, lets the two resets be released in either order.
+Its core side samples ``reg_rst_n`` through a two-flop synchronizer of its own on ``clk`` and keeps a hold flag. The
+flag is set at a ``clk`` edge at which the core reset is active while the synchronized ``reg_rst_n`` is low, and
+cleared at the first edge at which the synchronized ``reg_rst_n`` is high. While it is set the core side takes no
+register request. Everything else in this document holds for the build as written for release 1.1, the busy level
+included. The pin ``reg_rst_n`` is also timed against ``clk``, with the resets' budget of 0.625 ns.
+
+Only overlapping resets set the flag, so a register-port reset alone, a core reset alone and overlapping resets
+released in the old order behave exactly as in release 1.1. In the other order the core side holds from the first
+edge at which both are seen, which is the third ``clk`` edge after ``reg_rst_n`` falls (the fourth when the
+synchronizer's first stage misses the first edge) if the core reset is already active. It holds until the third or
+fourth edge after ``reg_rst_n`` rises, and takes requests from the next edge on. The register side has
+cleared a request that it held from before its reset within 25 ns of the fall, inside the 40 ns minimum length of
+``reg_rst_n``, so no such request reaches the core. After the later release the first request is handled as after a
+register-port reset with the core side idle when ``reg_rst_n`` rises last, and as an access that arrives during a
+core reset when ``rst_n`` rises last. Each request raised after the later release gets exactly one acknowledge.
+
+At power-up the register side's random state can hold a request that only its own reset clears, so both resets must
+still be applied together. The flag is set only if some ``clk`` edge sees the synchronized core reset active and the
+synchronized ``reg_rst_n`` low. With one edge of uncertainty at each synchronizer's first stage, the core reset is
+active at every edge from 6 ``clk`` periods after ``rst_n`` falls to 2 periods after it rises, and the synchronized
+``reg_rst_n`` is low at every edge from 4 periods after ``reg_rst_n`` falls to 1 period after it rises. The two
+windows share an edge when:
+
+* ``reg_rst_n`` is still low at least 5 ``clk`` periods (6.25 ns) after ``rst_n`` falls, and
+* ``rst_n`` is still low at least 2 ``clk`` periods (2.5 ns) after ``reg_rst_n`` falls.
+
+Both resets asserted at once for their minimum lengths (10 ns and 40 ns) meet this with room to spare. A core reset
+that ends before ``reg_rst_n`` falls, as in a power-up with ``rst_n`` low from 0 to 10 ns and ``reg_rst_n`` low from
+20 to 60 ns, does not set the flag, and the core side can then take the random request at about 15 ns.
 
 Known limitations
 -----------------
