@@ -50,6 +50,10 @@ endef
 # Each stage script of flow/ runs in a fresh place-and-route session; $(1) is the script, $(2) the stage name.
 LAYOUT_VERSION = laypnr --version
 
+# Steps that need laypnr's own commands, or read its messages, are hooks that the stage scripts source from here. The
+# folder is passed in the environment, not in run_layout or the settings, so that no stage's key changes with it.
+export ISIC_HOOK_DIR := $(abspath tools/hooks)
+
 define run_layout
 	mkdir -p $(BUILD)/logs
 	ISIC_BUILD_DIR=$(abspath $(BUILD)) ISIC_THREADS=$(THREADS) laypnr -exit $(1) \

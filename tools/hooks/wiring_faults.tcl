@@ -1,0 +1,2 @@
+# Wiring faults of the finished layout by laypnr's own check, into wiring_faults
+set wiring_faults [check_wiring]
