@@ -37,6 +37,7 @@ COMPACT_MODE := 1
 STAGE_DIR = flow/isic_compact
 LAYOUT_SETTINGS = flow/settings.tcl flow/isic_compact/settings.tcl $(KIT_ECO)/kit_update.txt doc/isic_pin_order.csv
 LAYOUT_SDC = constraints/isic_compact/isic_func_layout.sdc constraints/isic_func.sdc constraints/isic_common.sdc
+ROUTE_HOOKS = tools/hooks/route_overflow.tcl tools/hooks/routed_repair.tcl
 export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
 endif
 # The derivative's ECO level (section "Metal-only ECO of the derivative" below) has no stages of its own but its
@@ -106,7 +107,8 @@ LAYOUT_COMMON = $(LAYOUT_SETTINGS) $(STAGE_DIR)/report.tcl $(LAYOUT_SDC)
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) $(STAGE_DIR)/floorplan.tcl $(STAGE_DIR)/macros.tcl $(STAGE_DIR)/pins.tcl $(STAGE_DIR)/taps.tcl $(STAGE_DIR)/pdn.tcl
 PLACE_INPUTS = $(BUILD)/floorplan.key $(LAYOUT_COMMON) $(STAGE_DIR)/place.tcl $(STAGE_DIR)/scan_swap.tcl $(STAGE_DIR)/scan_stitch.tcl
 CTS_INPUTS = $(BUILD)/place.key $(LAYOUT_COMMON) $(STAGE_DIR)/cts.tcl
-ROUTE_INPUTS = $(BUILD)/cts.key $(LAYOUT_COMMON) $(STAGE_DIR)/route.tcl
+# Hooks that a level's route stage sources join its inputs; the released route stage sources none.
+ROUTE_INPUTS = $(BUILD)/cts.key $(LAYOUT_COMMON) $(STAGE_DIR)/route.tcl $(ROUTE_HOOKS)
 
 # Layout stages are keyed like the others, with the layout tool's version; each key holds the key of
 # the stage before it, so a change reruns its own stage and those after it.
@@ -171,7 +173,7 @@ early: $(BUILD)/place.def
 
 #### Finish
 
-FINISH_INPUTS = $(BUILD)/route.key $(LAYOUT_COMMON) $(STAGE_DIR)/finish.tcl
+FINISH_INPUTS = $(BUILD)/route.key $(LAYOUT_COMMON) $(STAGE_DIR)/finish.tcl tools/hooks/wiring_faults.tcl
 GDS_INPUTS = $(BUILD)/final.key scripts/gds_merge.py
 # A kit copy given for the views (ISIC_KIT_LIB_DIR, ISIC_KIT_RC_RULES, ISIC_KIT_LAYER_RC) joins their key. A build
 # without final.key, such as the ECO's, is keyed by its database.

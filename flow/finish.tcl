@@ -62,7 +62,8 @@ dict for {y length} $row_length {
 
 # Checks
 check_placement -verbose -report_file_name $report_dir/finish.placement.rpt
-set wiring_faults [check_wiring]
+# The router's own wiring check sets wiring_faults.
+source $::env(ISIC_HOOK_DIR)/wiring_faults.tcl
 set report [open $report_dir/finish.txt w]
 puts $report [format "rows %d" [llength [$block getRows]]]
 puts $report [format "empty_sites %d" $empty_sites]

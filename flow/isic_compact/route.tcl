@@ -1,5 +1,5 @@
 # Routing of isic_compact: global and detailed routing, fill, extraction. The released stage script, with the overflow
-# count below taking the router's silence as no edge over the adjusted capacity.
+# count read from the router's summary of its last global route and a final repair of the routed design.
 source [file join [file dirname [info script]] settings.tcl]
 
 # Design
@@ -33,26 +33,19 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+tee -file $report_dir/route_global.log [list global_route -end_incremental -verbose]
 
 # Overflow
 # The global router is run without -allow_congestion, so it stops the stage when any gcell edge is short of real
-# tracks. Edges that only exceed the capacity left after the layer adjustments are counted here.
-# The router writes its report only where some edge exceeds that capacity (seen on this level: three edges reported
-# in one floorplan, no file in the next), so a missing file after a global route that ended without error counts
-# none, and the count says so.
-if {[file exists $report_dir/route.congestion.rpt]} {
-  set congestion [open $report_dir/route.congestion.rpt]
-  set reserve_overflow [regexp -all -line {^violation type:} [read $congestion]]
-  close $congestion
-  set overflow_source "congestion report"
-} else {
-  set reserve_overflow 0
-  set overflow_source "no congestion report written"
-}
+# tracks. Edges that only exceed the capacity left after the layer adjustments are counted here, from the router's own
+# summary of the last global route, which is the one that detailed routing takes. The congestion report is written
+# only where some edge is over, so it can't tell no overflow from a route that reported nothing. The stage stops when
+# the summary can't be read.
+source $::env(ISIC_HOOK_DIR)/route_overflow.tcl
+set overflow [route_overflow $report_dir/route_global.log]
 set overflow_report [open $report_dir/route_overflow.txt w]
-puts $overflow_report "adjusted_capacity_overflow_edges $reserve_overflow"
-puts $overflow_report "source $overflow_source"
+puts $overflow_report "adjusted_capacity_overflow_edges [dict get $overflow edges]"
+puts $overflow_report "source [dict get $overflow source]"
 close $overflow_report
 
 # Detailed routing
@@ -65,7 +58,7 @@ detailed_route -output_drc $report_dir/route.drc.rpt -verbose 0
 # slow corner's 320 ps slew limit at the route's extraction, floorplan east_stack_gap), which no step before the
 # detailed route can see.
 write_db $build_dir/route_unrepaired.odb
-repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -hold_margin $hold_margin
+source $::env(ISIC_HOOK_DIR)/routed_repair.tcl
 
 # Fill
 filler_placement $fill_cells
