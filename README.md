@@ -47,7 +47,7 @@ requirements' 53% (specification, section "Area-reduced derivative"). Its figure
 | cell area placed | 9,588.7 um2 | 9,665.2 um2 |
 | die | 289.44 x 146.88 um (42,513 um2), its own outline | 319.896 x 162.000 um (51,824 um2) |
 | utilization, starting and placed | 65.04% (the derivative's own 65%) and 69.47% | 53.14% and 57.00% |
-| global-route edges over the adjusted capacity | none (the router wrote no congestion report, which it writes only when an edge is over) | 3 (frozen build's layout) |
+| global-route edges over the adjusted capacity | none (0 tracks over in the router's congestion summary of the last global route, which the route stage now reads; its rebuild on run r18's database gave the same routed DEF) | 3 (frozen build's layout) |
 | power on the sustained workload, TT, macros estimated | 81.55 mW, of which 2.36 mW leakage | 81.25 mW, of which 2.34 mW leakage |
 | power by unit | transform engine 44.01 mW, sample buffer 21.75, convolver 9.15, tone output 1.68, registers and ports 0.60, sequencer 0.11, clock tree 4.24 (macros by Liberty and by the specification) | see the integration notes |
 | mutants (sign-off's draw) | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 |
