@@ -951,6 +951,12 @@ compact-eco-views: $(COMPACT_ECO_SOURCE)/patched.done $(COMPACT_ECO_BUILD)/final
 	  ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
 	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
 
+# Mask list of the ECO: shapes per layer of an XOR of the base's and the ECO's GDS, a hand-off report
+.PHONY: compact-eco-masks
+compact-eco-masks: $(COMPACT_BUILD)/final.gds $(COMPACT_ECO_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(COMPACT_BUILD)/final.gds $(COMPACT_ECO_BUILD)/final.gds --top isic \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(COMPACT_ECO_BUILD)/reports/masks.txt
+
 compact-eco-picture: $(COMPACT_ECO_BUILD)/final.def scripts/layout_picture.tcl
 	$(call draw_picture,$<,$(COMPACT_ECO_BUILD)/final.png)
 
