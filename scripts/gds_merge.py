@@ -114,7 +114,10 @@ def main():
         print(f"{errors} errors, no GDS written")
         return 1
 
-    merged.write(args.out)
+    # Without time stamps the same layout always gives the same file, so a rebuild can be compared by its hash.
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"wrote {args.out}")
     return 0
 
