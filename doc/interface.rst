@@ -615,7 +615,9 @@ Its core side samples ``reg_rst_n`` through a two-flop synchronizer of its own o
 flag is set at a ``clk`` edge at which the core reset is active while the synchronized ``reg_rst_n`` is low, and
 cleared at the first edge at which the synchronized ``reg_rst_n`` is high. While it is set the core side takes no
 register request. Everything else in this document holds for the build as written for release 1.1, the busy level
-included. The pin ``reg_rst_n`` is also timed against ``clk``, with the resets' budget of 0.625 ns.
+included. The pin ``reg_rst_n`` is timed against both clocks with the resets' budget of 0.625 ns, and must be held
+high for the whole of a scan shift, since a 2 ns shift budget leaves no time for its paths to cross between the
+clocks within their 1.25 ns bound.
 
 Only overlapping resets set the flag, so a register-port reset alone, a core reset alone and overlapping resets
 released in the old order behave exactly as in release 1.1. In the other order the core side holds from the first

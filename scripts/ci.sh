@@ -38,7 +38,7 @@ step datapath_unit bash tb/unit/run_conv.sh
 step four_state make four-state
 
 # Source copies and the kit copy, which the groups below share, made once before they start
-step sources make reset-eco-source grade-source kit-eco
+step sources make reset-eco-source grade-source kit-eco compact-eco-source
 
 # function
 function_group() {
@@ -48,10 +48,15 @@ function_group() {
 
 # function of release 1.1, on the patched copy of the RTL and testbench, with the updated kit its corners read, and
 # of the 900 MHz grade (release 1.2), on its source copy. The area-reduced derivative (release 1.3) has release 1.1's
-# source copy, and so these checks.
+# source copy, and so these checks. Its ECO level (release 1.4) gets the same checks on its own copy, and sign-off's
+# early check on its synthesis, since its layout starts from the routed base.
 copies_group() {
   step reset_eco_function signoff run signoff/isic_reset_eco.toml -j "$threads" --only lock,design,bench --out "$out/reset_eco_function"
   step grade_function signoff run signoff/isic_900.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
+  step compact_eco_function signoff run signoff/isic_compact_eco.toml -j "$threads" --only lock,design,bench --out "$out/compact_eco_function"
+  step compact_eco_synth make compact-eco-synth THREADS="$threads"
+  step compact_eco_early signoff run signoff/isic_compact_eco.toml -j "$threads" --early build/isic_compact_eco/synth.v --out "$out/compact_eco_early"
+  step route_overflow_reading bash scripts/check_route_overflow.sh tools/logs/global_route_overflow.log
 }
 
 # flow through placement

@@ -1,5 +1,4 @@
-# Register-port reset into the core, scan shift mode. Times in ps.
-# As in functional mode the pin is timed against both clocks, here with the shift budget of every port.
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 -add_delay [get_ports reg_rst_n]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports reg_rst_n]
+# Register-port reset in scan shift mode
+# The tester holds reg_rst_n high for the whole shift. Timed there with the shift budget of 2 ns, the pin's paths into
+# the core's synchronizer and the register port's would have to cross between the clocks within their 1.25 ns bound.
+set_case_analysis 1 [get_ports reg_rst_n]
