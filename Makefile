@@ -880,6 +880,11 @@ COMPACT_ECO_SDC = constraints/isic_compact_eco/isic_func.sdc constraints/isic_co
 ifneq ($(abspath $(COMPACT_ECO_BUILD)),$(abspath $(BUILD)))
 compact-eco-source: $(COMPACT_ECO_SOURCE)/patched.done
 
+# The release-order sweep of reset_both and the locked reset_reg run against the hand-made mutants of the fix
+.PHONY: reset-order-mutants
+reset-order-mutants: $(COMPACT_ECO_SOURCE)/patched.done
+	THREADS=$(THREADS) scripts/reset_order_mutants.sh $(COMPACT_ECO_SOURCE)
+
 $(COMPACT_ECO_SOURCE).key: FORCE
 	$(shell mkdir -p $(@D))$(file > $@.recipe,$(value compact_eco_sources))
 	@{ patch --version | head -n 1; sha256sum $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/*.sh) $(COMPACT_ECO_PATCHES) $(COMPACT_ECO_SDC) $@.recipe; } > $@.new
