@@ -1104,6 +1104,54 @@ released RTL the sweep fails at its first trial in which the port reopens during
 hand-made mutants that remove the busy term, test the acknowledge in its place, never set the busy level, never clear
 it, or leave it without a reset.
 
+Release 1.4 tests the reset-order fix with a further test patch, ``eco/isic_compact_eco/reset_order_tests.patch``,
+applied to the ECO copy after release 1.1's. It keeps the twelve runs and their plusargs. The new cases run in
+reset_both, after its two rounds and before its final pass, as one sweep of the release order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What the run does and requires
+   * - Start state
+     - Traffic runs for a random 0 to 5,999 cycles, and CONTROL (with bit 0 kept at 1), DEADLINE and TWIDDLE_ADDR take
+       random values. A write of a value other than the reset value to one of those three registers is raised one or
+       two ``reg_clk`` edges before both resets fall together, 20 ps before a ``reg_clk`` edge. With one edge the
+       register side takes the write after the core side has closed, and with two the core side also performs it
+       just before its reset. The write must never be acknowledged.
+   * - Release offsets
+     - ``reg_rst_n`` is low at eight ``reg_clk`` edges, its minimum as the bench applies it. ``rst_n`` is low at 8
+       ``clk`` edges in the first trial and at one edge more in each later one, until ``reg_rst_n`` is released more
+       than 10 ns first. The edge that the resets precede meets ``clk`` at the same phase in every trial of a run,
+       drawn from 0.15 to 0.85 of a period, so the offset moves in whole ``clk`` periods. At 1.25 ns this gives 30
+       trials, from ``rst_n`` released first by 25.2 to 26.1 ns, both resets at their minimum, to ``reg_rst_n``
+       released first by 10.2 to 11.0 ns. The run fails if the first trial does not release ``rst_n`` more than
+       25 ns first or the last ``reg_rst_n`` more than 10 ns first.
+   * - Held write in transit (E5)
+     - The register side clears the held write at the fifth ``reg_clk`` edge after the fall. The core's first open
+       edge is taken as the first ``clk`` edge at which a stream's tready is high again, and each trial prints where
+       it lies against the clearing edge. In the first four trials the core opens before that edge, and in the fourth
+       within the ``clk`` period before it, where the held address and data are in transit. The run fails if no trial
+       opens in that period.
+   * - Registers
+     - The first access after the resets is a read of the register of the held write, or a write of another value to
+       another register. All seven addresses are then read, and each must hold its reset value or the value written
+       after the resets.
+   * - Acknowledge edge
+     - The first access is raised in the first ``reg_clk`` cycle after the later release, with ``reg_rst_n`` when that
+       is the later one. It must be acknowledged at the same edge as the same access raised from idle at the ``clk``
+       phase of the third ``reg_clk`` edge after ``reg_rst_n`` rises (interface specification, "Register-port reset
+       alone"), so three edges later than that access when it goes up with ``reg_rst_n``, and one edge less for each
+       edge that it goes up later. Every request after the later release must get exactly one acknowledge, which the
+       four-phase checks of ``reg_ack`` cover. ``reg_ack`` is not judged in the first four ``reg_clk`` cycles after
+       the resets fall.
+
+Hand-made mutants of the fix, ``tests/mutants/reset_order_*.patch``, remove the hold, set it on every register-port
+reset, or clear it when the core reset ends. ``make reset-order-mutants`` builds the fixed copy and each mutant, runs
+reset_both and reset_reg on each, and fails unless the copy passes both and every mutant fails at least one. The
+second mutant is the one of design review row D1, for reset_reg's commit trials with a register-port reset alone.
+
 Mutant draws
 ~~~~~~~~~~~~
 
