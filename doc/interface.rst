@@ -626,8 +626,9 @@ synchronizer's first stage misses the first edge) if the core reset is already a
 fourth edge after ``reg_rst_n`` rises, and takes requests from the next edge on. The register side has
 cleared a request that it held from before its reset within 25 ns of the fall, inside the 40 ns minimum length of
 ``reg_rst_n``, so no such request reaches the core. After the later release the first request is handled as after a
-register-port reset with the core side idle when ``reg_rst_n`` rises last, and as an access that arrives during a
-core reset when ``rst_n`` rises last. Each request raised after the later release gets exactly one acknowledge.
+register-port reset with the core side idle. A request that reaches the core while its reset is still active waits
+for the reset to end, as an access that arrives during a core reset. Each request raised after the later release gets
+exactly one acknowledge.
 
 At power-up the register side's random state can hold a request that only its own reset clears, so both resets must
 still be applied together. The flag is set only if some ``clk`` edge sees the synchronized core reset active and the
