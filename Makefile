@@ -981,6 +981,7 @@ compact-eco-checks:
 	$(MAKE) compact-eco-slvt || status=1; \
 	$(MAKE) compact-eco-banned || status=1; \
 	$(MAKE) compact-eco-equivalence || status=1; \
+	$(MAKE) reset-order-mutants || status=1; \
 	exit $$status
 
 # Only the nets that the ECO lists as rerouted or new may have new wiring; cells, pins and supply wiring stay equal.

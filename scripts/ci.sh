@@ -57,6 +57,7 @@ copies_group() {
   step compact_eco_synth make compact-eco-synth THREADS="$threads"
   step compact_eco_early signoff run signoff/isic_compact_eco.toml -j "$threads" --early build/isic_compact_eco/synth.v --out "$out/compact_eco_early"
   step route_overflow_reading bash scripts/check_route_overflow.sh tools/logs/global_route_overflow.log
+  step reset_order_mutants make reset-order-mutants THREADS=4
 }
 
 # flow through placement
