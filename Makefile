@@ -277,18 +277,47 @@ pin-order:
 
 # The five builds from the sources to GDS and their views, then sign-off of the five levels with the figures
 # recorded, and the project's own checks
+# The six levels' sign-off runs go one after another, while the project's own checks that need no sign-off output run
+# beside them. The worst-path and power-by-unit reports read the runs' parasitics and power, so they come last.
+SIGNOFF_THREADS ?= 8
+CHECK_THREADS ?= 6
 signoff:
 	$(MAKE) gds views
 	$(MAKE) eco-gds views-eco
 	$(MAKE) reset-eco-gds views-reset-eco
 	$(MAKE) grade-gds grade-views
 	$(MAKE) compact-gds compact-views
+	$(MAKE) compact-eco-gds compact-eco-views compact-eco-masks
+	@mkdir -p build/signoff; rm -f build/signoff/record.status; \
+	( status=0; \
+	  for level in isic isic_eco isic_reset_eco isic_900 isic_compact isic_compact_eco; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record > build/signoff/$$level.record.log 2>&1 || status=1; \
+	    tail -n 1 build/signoff/$$level.record.log; \
+	  done; echo $$status > build/signoff/record.status ) & \
+	status=0; \
+	$(MAKE) THREADS=$(CHECK_THREADS) own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
+	grep -E '(PASS|FAIL|as expected|not caught|passed, )' build/signoff/own_checks.log | tail -n 80; \
+	wait; \
+	test "$$(cat build/signoff/record.status)" = 0 || status=1; \
+	$(MAKE) timing-paths || status=1; \
+	$(MAKE) timing-paths BUILD=$(ECO_BUILD) SPEF_DIR=build/signoff/isic_eco/parasitics || status=1; \
+	$(MAKE) power-by-unit || status=1; \
+	$(MAKE) power-by-unit BUILD=$(ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_eco || status=1; \
+	$(MAKE) timing-paths BUILD=$(RESET_ECO_BUILD) SPEF_DIR=build/signoff/isic_reset_eco/parasitics || status=1; \
+	$(MAKE) power-by-unit BUILD=$(RESET_ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_reset_eco || status=1; \
+	$(MAKE) grade-timing-paths || status=1; \
+	$(MAKE) grade-power-by-unit || status=1; \
+	$(MAKE) compact-timing-paths || status=1; \
+	$(MAKE) compact-power-by-unit || status=1; \
+	$(MAKE) compact-eco-timing-paths || status=1; \
+	$(MAKE) compact-eco-power-by-unit || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
+	exit $$status
+
+# The project's own checks of every level
+.PHONY: own-checks
+own-checks:
 	@status=0; \
-	signoff run signoff/isic.toml --record || status=1; \
-	signoff run signoff/isic_eco.toml --record || status=1; \
-	signoff run signoff/isic_reset_eco.toml --record || status=1; \
-	signoff run signoff/isic_900.toml --record || status=1; \
-	signoff run signoff/isic_compact.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	$(MAKE) slvt-share || status=1; \
@@ -296,33 +325,19 @@ signoff:
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-banned || status=1; \
-	$(MAKE) timing-paths || status=1; \
-	$(MAKE) timing-paths BUILD=$(ECO_BUILD) SPEF_DIR=build/signoff/isic_eco/parasitics || status=1; \
-	$(MAKE) power-by-unit || status=1; \
-	$(MAKE) power-by-unit BUILD=$(ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_eco || status=1; \
 	$(MAKE) reset-eco-checks || status=1; \
 	$(MAKE) open-edge-mutants || status=1; \
-	$(MAKE) timing-paths BUILD=$(RESET_ECO_BUILD) SPEF_DIR=build/signoff/isic_reset_eco/parasitics || status=1; \
-	$(MAKE) power-by-unit BUILD=$(RESET_ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_reset_eco || status=1; \
 	$(MAKE) grade-checks || status=1; \
-	$(MAKE) grade-timing-paths || status=1; \
-	$(MAKE) grade-power-by-unit || status=1; \
 	$(MAKE) compact-checks || status=1; \
-	$(MAKE) compact-timing-paths || status=1; \
-	$(MAKE) compact-power-by-unit || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
+	$(MAKE) compact-eco-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "own checks: FAIL"; else echo "own checks: PASS"; fi; \
 	exit $$status
 
-# The release bars on the five levels, after make signoff has built and recorded them. A release run compares its
-# figures with runs/signoff.csv, so it can't also record them.
-.PHONY: release
 release:
 	@status=0; \
-	signoff run signoff/isic.toml --release || status=1; \
-	signoff run signoff/isic_eco.toml --release || status=1; \
-	signoff run signoff/isic_reset_eco.toml --release || status=1; \
-	signoff run signoff/isic_900.toml --release || status=1; \
-	signoff run signoff/isic_compact.toml --release || status=1; \
+	for level in isic isic_eco isic_reset_eco isic_900 isic_compact isic_compact_eco; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --release || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make release: FAIL"; fi; \
 	exit $$status
 
@@ -955,6 +970,13 @@ compact-eco-views: $(COMPACT_ECO_SOURCE)/patched.done $(COMPACT_ECO_BUILD)/final
 	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) -o $(COMPACT_ECO_BUILD)/final.odb \
 	  ISIC_KIT_LIB_DIR=$(abspath $(VIEWS_ECO_LIB_DIR)) ISIC_KIT_RC_RULES=$(abspath $(VIEWS_ECO_RC_RULES)) \
 	  ISIC_KIT_LAYER_RC=$(abspath $(VIEWS_ECO_LAYER_RC)) views
+
+.PHONY: compact-eco-timing-paths compact-eco-power-by-unit
+compact-eco-timing-paths:
+	$(MAKE) timing-paths BUILD=$(COMPACT_ECO_BUILD) SPEF_DIR=build/signoff/isic_compact_eco/parasitics
+
+compact-eco-power-by-unit:
+	$(MAKE) power-by-unit BUILD=$(COMPACT_ECO_BUILD) SIGNOFF_RUN=build/signoff/isic_compact_eco POWER_LIMITS=signoff/isic_compact.limits.toml
 
 # Mask list of the ECO: shapes per layer of an XOR of the base's and the ECO's GDS, a hand-off report
 .PHONY: compact-eco-masks
