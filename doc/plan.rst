@@ -984,9 +984,10 @@ Routing
 ~~~~~~~
 
 The level's target is no global-route edge over the capacity left after the layer adjustments, and clean detailed
-routing. Its route stage is the released one with two changes. The overflow count reads the router's congestion
-report, which the router writes only when some edge exceeds that capacity, so a route that ends without error and
-without a report counts none. After the detailed route, a final repair works on extracted parasitics (slew, load, setup
+routing. Its route stage is the released one with two changes. The overflow count is read from the congestion summary
+that the router prints at the end of the last global route, the one that detailed routing follows, and the stage stops
+when that summary can't be read. The router's congestion report can't serve, because it is written only when some edge
+exceeds the capacity. After the detailed route, a final repair works on extracted parasitics (slew, load, setup
 and hold, each round routed and extracted again), since nets that cross a sample buffer from one of its channels to the
 other come out longer routed than their global route: one pin was 13 ps over the slow corner's 320 ps slew limit at
 sign-off before this step (run r16). The routed database is saved before the repair.
@@ -1006,6 +1007,80 @@ cells, and the equivalence of the synthesized and final netlists with the RTL.
 CI runs sign-off's early check on the derivative's placed design, its placed-design and floorplan checks and both
 failing copies. Its function checks are those of release 1.1's copy, which CI already runs. CI's groups run side by
 side, so that the fifth level's steps fit in the 20-minute aim, measured against 1,200 s.
+
+Metal-only ECO of the derivative
+--------------------------------
+
+Release 1.4 makes the first change of the derivative in metal alone: it removes the rule that ``rst_n`` be released no
+earlier than ``reg_rst_n``. The level ``isic_compact_eco`` is built in ``build/isic_compact_eco`` from the routed
+database of the spare-cell base (``isic_compact``), and the next die takes it.
+
+Fix
+~~~
+
+The fix is a patch in ``eco/isic_compact_eco`` on release 1.1's patched copy. The core side samples ``reg_rst_n``
+through a plain two-flop synchronizer of its own (``u_reg_port.u_reg_reset_sync``, the pin on the first stage's D and
+no reset pin, as in the other reset synchronizers) and keeps a flag, ``reg_reset_hold``. The flag is set at a ``clk``
+edge at which the core reset is active while the synchronized ``reg_rst_n`` is low, and cleared at the first edge at
+which it is high. While it is set, the interface enable that the port's core side sees is low, so the core side takes
+no request. The flag needs no reset of its own, because the core reset sets or clears it at every edge. The outcome at
+the ports and the power-up rule, with the least overlap of the two resets, are in the interface specification,
+section "Reset release order".
+
+Constraints
+~~~~~~~~~~~
+
+The pin now reaches a ``clk`` flop, so in functional mode it takes the resets' 0.625 ns against both clocks
+(``constraints/isic_compact_eco``). Against ``reg_clk`` this replaces the register port's 2.0 ns, because the path into
+the core must also keep the 1.25 ns bound of the crossings. In scan shift every port has 2 ns, which no crossing within
+1.25 ns can take, so the pin is held high by case analysis there, as the tester holds it through a shift. The new
+synchronizer has its own crossing entry under the reset scheme, with two stages.
+
+ECO stage
+~~~~~~~~~
+
+``flow/isic_compact_eco/eco.tcl`` reads the base's final database and maps the fix onto spare cells nearest the port's
+core-side registers. The flops keep only QN, so the flag's next state is built from inverted outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Function
+     - Spare cells
+     - Connection
+   * - Synchronizer
+     - 2 flops, 1 inverter
+     - first D on the net of the pin's own synchronizer, its QN inverted into the second D
+   * - Flag
+     - 1 flop, NAND2, AND2
+     - D = AND2(second stage's QN, NAND2(core reset flop's QN, flag's QN))
+   * - Gated enable
+     - inverter, NOR2
+     - NOR2(interface enable flop's QN, inverted flag's QN)
+   * - Hold
+     - BUFx2 as needed
+     - in front of a new input that misses hold by the stage's margin of 10 ps
+
+The port's inputs that read the interface enable are found by query: the enable is followed from its flop through
+buffers and inverters to the first gates, and each gate whose loads reach only the port's core-side state, busy and
+access registers moves to the gated enable. A gate that reaches those and other registers can't be split with spare
+cells, so it stops the stage. Only nets whose pins changed lose their wires, and the router routes them again (an
+incremental global route, then a detailed route that keeps every other wire). No cell is placed, moved, sized, added
+or removed, fill included, and the stage stops if one is. The stage writes the spare cells it used, the moved pins and
+the rerouted and new nets to ``reports/eco_update.txt``.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/isic_compact_eco.toml`` includes the derivative's locked limits and compares the final netlist with a
+synthesis of the patched copy. Its ``[frozen]`` table holds the base's cells in their places (fill included), the
+outline, pins, pin order and clock tree, and the M8 and M9 mesh with its vias, against the base's final DEF. The own
+checks (``make compact-eco-checks``) are the floorplan and spare-cell check, scan shift through every chain with the
+base's chain lengths, the four-state run, SLVT share, banned cells, equivalence of the final netlist with the patched
+RTL, the reset-order mutants, and a net-by-net comparison of the wiring with the base's that allows new wiring only on
+the nets that the stage lists. The chain-length and wiring comparisons are each seen to fail on a bad copy. The mask
+list (``make compact-eco-masks``) is a hand-off report: shapes per layer of an XOR of the base's and the ECO's GDS.
 
 Verification
 ------------
