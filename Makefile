@@ -38,6 +38,8 @@ STAGE_DIR = flow/isic_compact
 LAYOUT_SETTINGS = flow/settings.tcl flow/isic_compact/settings.tcl $(KIT_ECO)/kit_update.txt doc/isic_pin_order.csv
 LAYOUT_SDC = constraints/isic_compact/isic_func_layout.sdc constraints/isic_func.sdc constraints/isic_common.sdc
 ROUTE_HOOKS = tools/hooks/route_overflow.tcl tools/hooks/routed_repair.tcl
+# Its placement also inserts the spare cells.
+PLACE_STEPS = $(STAGE_DIR)/spare_cells.tcl
 export ISIC_KIT_DIR = $(abspath $(KIT_ECO))
 endif
 # The derivative's ECO level (section "Metal-only ECO of the derivative" below) has no stages of its own but its
@@ -105,7 +107,8 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key
 
 LAYOUT_COMMON = $(LAYOUT_SETTINGS) $(STAGE_DIR)/report.tcl $(LAYOUT_SDC)
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) $(STAGE_DIR)/floorplan.tcl $(STAGE_DIR)/macros.tcl $(STAGE_DIR)/pins.tcl $(STAGE_DIR)/taps.tcl $(STAGE_DIR)/pdn.tcl
-PLACE_INPUTS = $(BUILD)/floorplan.key $(LAYOUT_COMMON) $(STAGE_DIR)/place.tcl $(STAGE_DIR)/scan_swap.tcl $(STAGE_DIR)/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.key $(LAYOUT_COMMON) $(STAGE_DIR)/place.tcl $(STAGE_DIR)/scan_swap.tcl $(STAGE_DIR)/scan_stitch.tcl \
+  $(PLACE_STEPS)
 CTS_INPUTS = $(BUILD)/place.key $(LAYOUT_COMMON) $(STAGE_DIR)/cts.tcl
 # Hooks that a level's route stage sources join its inputs; the released route stage sources none.
 ROUTE_INPUTS = $(BUILD)/cts.key $(LAYOUT_COMMON) $(STAGE_DIR)/route.tcl $(ROUTE_HOOKS)

@@ -1,11 +1,12 @@
 # Layout settings of isic_compact, the area-reduced derivative of release 1.1 (specification, section "Area-reduced
 # derivative")
 #
-# The derivative runs isic's stage scripts: each stage script in this folder is a link to the one in flow/, and a
-# stage script reads the settings that stand beside it, so it reads this file. This file takes isic's settings and
-# changes what the derivative changes: the kit, the Vt rule, the outline, the macro arrangement (macros.tcl), the pins
-# (pins.tcl) and the power grid. The constraints are the released ones at 1.25 ns. The released levels never read
-# it, so their inputs stay as they are.
+# The derivative runs isic's stage scripts where it can: a stage script in this folder is either a link to the one in
+# flow/ or a file of its own, and a stage script reads the settings that stand beside it, so it reads this file. This
+# file takes isic's settings and changes what the derivative changes: the kit, the Vt rule, the outline, the macro
+# arrangement (macros.tcl), the pins (pins.tcl), the power grid and the spare cells (spare_cells.tcl, with placement,
+# scan stitching, clock tree and reports of its own). The constraints are the released ones at 1.25 ns. The released
+# levels never read it, so their inputs stay as they are.
 #   ISIC_KIT_DIR      the updated kit copy: cell Liberty with the ban, extraction rules and layer values with the
 #                     raised capacitance
 source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
@@ -89,3 +90,28 @@ set pin_pitch 0.096
 # at x = 3.2 + 10 i um, so that each bump (VDD at x = 283.2 - 50 i, VSS 25 um west of each) lies midway between two
 # straps of its rail. The first strap, VSS, stands at the core edge plus the offset.
 set m9_strap {width 2.0 spacing 3.0 pitch 10.0 offset 1.04}
+
+# Spare cells
+# Clusters on a square grid of about spare_grid_pitch over the core, each at the free place nearest its grid point
+# within its grid square, and the control group's clusters at the placed registers that each one names (specification,
+# section "Spare cells"). A cluster is two rows of cells, each row with a tie cell that holds every input of that row:
+# the lower row's inputs low and the upper row's high, so that an ECO finds both constants in the cluster. The kit has
+# no two-input multiplexer, so an AO22 stands in for it, which makes one with an inverter on the select.
+set spare_prefix spare_
+set spare_grid_pitch 30.0
+set spare_rows {
+  {flop SDFHx1_ASAP7_75t_R nand2 NAND2xp33_ASAP7_75t_R nor2 NOR2xp33_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R
+    inv INVxp33_ASAP7_75t_R and2 AND2x2_ASAP7_75t_R mux AO22x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R}
+  {flop SDFHx1_ASAP7_75t_R nand2 NAND2xp33_ASAP7_75t_R nor2 NOR2xp33_ASAP7_75t_R tie TIEHIx1_ASAP7_75t_R
+    inv INVxp33_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R aoi22 AOI22xp5_ASAP7_75t_R buf BUFx2_ASAP7_75t_R}
+}
+# Control group: the register port, whose pins are on the north edge, and the sequencer, where control fixes land.
+# Each cluster goes to the centroid of the placed registers of its pattern on its clock; the two port_core clusters
+# share theirs and stand side by side.
+set spare_control_clusters {
+  port_core_0 {clock clk registers u_reg_port.*}
+  port_core_1 {clock clk registers u_reg_port.*}
+  port_host {clock reg_clk registers u_reg_port.*}
+  sequencer {clock clk registers u_sequencer.*}
+}
+set spare_control_reach 15.0
