@@ -21,7 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/scan_swap.tcl
 
 # Global placement
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -random_seed $place_seed
 
 # Spare cells
 source $flow_dir/spare_cells.tcl

@@ -91,6 +91,12 @@ set pin_pitch 0.096
 # straps of its rail. The first strap, VSS, stands at the core edge plus the offset.
 set m9_strap {width 2.0 spacing 3.0 pitch 10.0 offset 1.04}
 
+# Placement
+# The placer's draw. With the spare cells in, the global route of this floorplan exceeds the adjusted capacity at the
+# sample buffers' pin edges in most draws, by one to a few tracks; seed 4 was the one clean draw of the 18 compared
+# (run r19). Release 1.3 used the default draw, 1.
+set place_seed 4
+
 # Spare cells
 # Clusters on a square grid of about spare_grid_pitch over the core, each at the free place nearest its grid point
 # within its grid square, and the control group's clusters at the placed registers that each one names (specification,
