@@ -18,6 +18,8 @@ ADDED = [
      re.compile(r"^(rebuffer|split|load_slew|wire|fanout|max_cap)\d+$")),
     ("remap", "Logic remapped by timing repair (remap*)", re.compile(r"^remap\d+$")),
 ]
+# Spare cells that a layout step placed for later metal-only changes; they belong to no unit and are counted apart.
+SPARE = ("spare", "Spare cells (spare_*), not in the total above", re.compile(r"^spare_"))
 UNIT = re.compile(r"^(u_[A-Za-z0-9_]+)\.")
 SYNTHESIS = re.compile(r"^_\d+_$")
 # Cells that carry a unit from the registers they feed: synthesis logic and every cell added on a data path
@@ -116,6 +118,8 @@ def kind_of(name, master, masters):
     if lef_class.startswith("BLOCK"):
         return "macro"
     name = plain(name)
+    if SPARE[2].match(name):
+        return SPARE[0]
     if UNIT.match(name):
         return "named"
     for kind, _, pattern in ADDED:
@@ -209,8 +213,12 @@ def main():
         rows.append([title, totals[kind], "", "", ""])
     if totals["other"]:
         rows.append(["Not classified", totals["other"], "", "", ""])
-    placed = sum(count for kind, count in totals.items() if kind not in ("filler", "tap", "macro"))
-    rows.append(["Placed cells without taps, macros, fillers and decaps", placed, "", "", ""])
+    placed = sum(count for kind, count in totals.items() if kind not in ("filler", "tap", "macro", SPARE[0]))
+    if totals[SPARE[0]]:
+        rows.append(["Placed cells without taps, macros, fillers, decaps and spare cells", placed, "", "", ""])
+        rows.append([SPARE[1], totals[SPARE[0]], "", "", ""])
+    else:
+        rows.append(["Placed cells without taps, macros, fillers and decaps", placed, "", "", ""])
     rows.append(["Taps", totals["tap"], "", "", ""])
     rows.append(["Macros", totals["macro"], "", "", ""])
     rows.append(["Fillers and decaps, not counted", totals["filler"], "", "", ""])

@@ -23,6 +23,8 @@ GROUPS = [
 ]
 CLOCK_TREE = "Clock tree (clkbuf_*, clkload*, macro_clock_buffer_*)"
 OTHER = "Other (scan enable tree, cells reaching no unit)"
+# Listed only where a layout holds spare cells
+SPARE = "Spare cells (spare_*)"
 
 # Sign-off's figures by kind
 KINDS = [
@@ -109,6 +111,8 @@ def main():
         group = member.get(unit.get(component))
         if kind == "clock":
             group = CLOCK_TREE
+        elif kind == "spare":
+            group = SPARE
         elif group is None:
             if unit.get(component):
                 fail(f"unit {unit[component]} of {name} belongs to no group")
@@ -146,7 +150,10 @@ def main():
     print(table(rows))
     print()
     rows = [["Unit", "Cells (mW)", "Macros, Liberty (mW)", "Macros, specification (mW)", "Total (mW)"]]
-    for title in [title for title, _ in GROUPS] + [CLOCK_TREE, OTHER]:
+    titles = [title for title, _ in GROUPS] + [CLOCK_TREE, OTHER]
+    if SPARE in cells:
+        titles.append(SPARE)
+    for title in titles:
         rows.append([title, cells[title], macros[title], added[title], cells[title] + macros[title] + added[title]])
     rows.append(["Total", sum(cells.values()), sum(macros.values()), sum(added.values()), summed])
     print(table(rows))
