@@ -749,7 +749,7 @@ COMPACT_PATCHES = $(sort $(wildcard eco/isic_compact/*.patch))
 .PHONY: compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-gds \
   compact-views compact-checks compact-equivalence compact-slvt compact-acc-loop compact-floorplan-check \
   compact-floorplan-moved compact-scan compact-four-state compact-banned compact-picture compact-early compact-check-placed \
-  compact-timing-paths compact-power-by-unit compact-pin-order-changed
+  compact-timing-paths compact-power-by-unit compact-pin-order-changed compact-spare-chain-end compact-spare-in-halo
 
 ifndef COMPACT_MODE
 compact-source: $(COMPACT_SOURCE)/patched.done
@@ -789,6 +789,8 @@ compact-checks:
 	$(MAKE) compact-floorplan-check || status=1; \
 	$(MAKE) compact-floorplan-moved || status=1; \
 	$(MAKE) compact-pin-order-changed || status=1; \
+	$(MAKE) compact-spare-chain-end || status=1; \
+	$(MAKE) compact-spare-in-halo || status=1; \
 	$(MAKE) compact-scan || status=1; \
 	$(MAKE) compact-four-state || status=1; \
 	$(MAKE) compact-slvt || status=1; \
@@ -821,9 +823,11 @@ compact-slvt: $(COMPACT_BUILD)/synth.v $(COMPACT_BUILD)/final.v
 compact-acc-loop: $(COMPACT_BUILD)/synth.v
 	$(MAKE) BUILD=$(COMPACT_BUILD) acc-loop
 
-# The derivative's outline, pin edges and released pin order, macros and starting utilization against 65%
+# The derivative's outline, pin edges and released pin order, macros and starting utilization against 65%, and its
+# spare cells against the map that the placement wrote
+COMPACT_SPARE_MAP = $(COMPACT_BUILD)/reports/spare_cells.csv
 COMPACT_FLOORPLAN_CHECK = CHECK_SETTINGS=$(abspath flow/isic_compact/settings.tcl) CHECK_PIN_ORDER=$(abspath doc/isic_pin_order.csv) \
-  ISIC_KIT_DIR=$(abspath $(KIT_ECO))
+  CHECK_SPARES=$(abspath $(COMPACT_SPARE_MAP)) ISIC_KIT_DIR=$(abspath $(KIT_ECO))
 
 COMPACT_CHECK_DEF ?= $(COMPACT_BUILD)/final.def
 
@@ -864,6 +868,32 @@ compact-pin-order-changed: $(COMPACT_BUILD)/place.def
 	  else \
 	    echo "floorplan check on a changed pin order: not caught"; exit 1; \
 	  fi
+
+# It must also fail on a copy whose chain 1 ends on a spare flop, and on one with a grid cluster moved into the halo
+# of a sample buffer.
+define spare_break
+	@mkdir -p $(COMPACT_BUILD)/moved
+	SPARE_BREAK=$(1) BREAK_DEF=$(COMPACT_BUILD)/place.def BREAK_OUT=$(COMPACT_BUILD)/moved/spare_$(1).def \
+	  ISIC_BUILD_DIR=$(abspath $(COMPACT_BUILD)/moved) ISIC_KIT_DIR=$(abspath $(KIT_ECO)) \
+	  openroad -exit -no_splash scripts/spare_break.tcl > $(COMPACT_BUILD)/moved/spare_$(1).log 2>&1 \
+	  || { tail -n 20 $(COMPACT_BUILD)/moved/spare_$(1).log; exit 1; }
+	grep '^broke' $(COMPACT_BUILD)/moved/spare_$(1).log
+	$(COMPACT_FLOORPLAN_CHECK) CHECK_DEF=$(COMPACT_BUILD)/moved/spare_$(1).def CHECK_NETLIST=$(COMPACT_BUILD)/synth.v \
+	  ISIC_BUILD_DIR=$(abspath $(COMPACT_BUILD)/moved) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(COMPACT_BUILD)/moved/check_spare_$(1).log 2>&1; \
+	  status=$$?; grep -E '^FAIL $(2)' $(COMPACT_BUILD)/moved/check_spare_$(1).log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL $(2):' $(COMPACT_BUILD)/moved/check_spare_$(1).log; then \
+	    echo "floorplan check on a broken copy ($(1)): FAIL as expected"; \
+	  else \
+	    echo "floorplan check on a broken copy ($(1)): not caught"; exit 1; \
+	  fi
+endef
+
+compact-spare-chain-end: $(COMPACT_BUILD)/place.def
+	$(call spare_break,chain_end,spare_chain_ends)
+
+compact-spare-in-halo: $(COMPACT_BUILD)/place.def
+	$(call spare_break,halo,spare_keepouts)
 
 compact-scan: $(COMPACT_BUILD)/final.v
 	SCAN_WORK=$(COMPACT_BUILD)/scan bash scripts/scan_shift.sh --netlist $(COMPACT_BUILD)/final.v

@@ -6,7 +6,8 @@
 # CHECK_SETTINGS, where given, names the layout settings of another level, whose outline the check then holds to that
 # level's own fixed figures: isic_compact, the area-reduced derivative, on its outline of 289.44 x 146.88 um at 65%
 # (specification, section "Area-reduced derivative"). CHECK_PIN_ORDER, where given, names a released pin order, whose
-# edge, layer and order along the edge each pin must keep.
+# edge, layer and order along the edge each pin must keep. CHECK_SPARES, where given, names the map of spare cells that
+# the placement wrote, whose cells must all stand as inserted (specification, section "Spare cells").
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne "" ? $::env(CHECK_SETTINGS) : \
   [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]}]
 source $settings_file
@@ -34,6 +35,8 @@ set top_signal_layer M7
 set max_tap_distance 30.0
 set target_chains 8
 set max_scan_enable_fanout 32
+# Spare flops of the control group, by clock
+set spare_control_flops {clk 4 reg_clk 2}
 set port_edges {
   s_smp_* left
   s_tap_* left
@@ -570,6 +573,7 @@ foreach inst [$block getInsts] {
 }
 set problems {}
 set lengths {}
+set chain_ends {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
@@ -605,6 +609,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     }
     incr length
     set net [[$flop findITerm QN] getNet]
+  }
+  if {$ended} {
+    dict set chain_ends $chain $last
   }
   if {$ended && [string match $sync_first_stage [string map {\\ {}} $last]]} {
     lappend problems "chain $chain ends on the synchronizer stage $last"
@@ -647,6 +654,189 @@ if {$worst_fanout > $max_scan_enable_fanout} {
 }
 verdict scan_enable [expr {![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $tree_nets] nets, fanout at most $worst_fanout"}]
+
+# Spare cells
+# Each cell of the map stands where the placement put it, with its master, orientation and a status that no later step
+# moves; no other cell carries the prefix. Each cluster holds the full mix of the settings, tied by its own tie cells,
+# clear of macros, their halos and every placement blockage, and no chain ends on a spare flop.
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+  set map [dict create]
+  set problems {}
+  if {![info exists spare_rows] || ![info exists spare_prefix]} {
+    lappend problems "the settings $settings_file hold no spare mix"
+  } elseif {[catch {open $::env(CHECK_SPARES)} channel]} {
+    lappend problems "cannot read $::env(CHECK_SPARES)"
+  } else {
+    gets $channel header
+    if {$header ne "cluster,group,clock,instance,master,x_um,y_um,orient"} {
+      lappend problems "unexpected header in $::env(CHECK_SPARES): $header"
+    }
+    while {[gets $channel line] >= 0} {
+      set fields [split $line ,]
+      if {[llength $fields] != 8 || ![string is double -strict [lindex $fields 5]] || ![string is double -strict [lindex $fields 6]]} {
+        lappend problems "unparsed line in $::env(CHECK_SPARES): $line"
+        continue
+      }
+      dict set map [lindex $fields 3] $fields
+    }
+    close $channel
+  }
+  if {![llength $problems] && ![dict size $map]} {
+    lappend problems "$::env(CHECK_SPARES) lists no spare cell"
+  }
+  set placed 0
+  dict for {name fields} $map {
+    lassign $fields cluster group clock name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name of cluster $cluster is missing"
+      continue
+    }
+    lassign [$inst getLocation] found_x found_y
+    set found [list [[$inst getMaster] getName] [format %.3f [um $found_x]] [format %.3f [um $found_y]] [$inst getOrient]]
+    set wanted [list $master [format %.3f $x] [format %.3f $y] $orient]
+    if {$found ne $wanted} {
+      lappend problems "$name is $found, inserted as $wanted"
+    } elseif {![$inst isFixed]} {
+      lappend problems "$name is [$inst getPlacementStatus], not fixed"
+    } else {
+      incr placed
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && ![dict exists $map [$inst getName]]} {
+      lappend problems "[$inst getName] is not in the map"
+    }
+  }
+  verdict spare_cells [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$placed cells of the map in place, with their masters and orientations, fixed"}]
+
+  # Mix and ties, by cluster
+  set problems {}
+  set clusters [dict create]
+  dict for {name fields} $map {
+    dict lappend clusters [lindex $fields 0] $name
+  }
+  set wanted_mix [dict create]
+  foreach row $spare_rows {
+    foreach {kind master} $row {
+      dict incr wanted_mix $master
+    }
+  }
+  set control_flops [dict create]
+  set tie_masters [lsort -unique [lmap {kind master} [concat {*}$spare_rows] { expr {$kind eq "tie" ? $master : [continue]} }]]
+  dict for {cluster names} $clusters {
+    lassign [dict get $map [lindex $names 0]] unused group clock
+    set mix [dict create]
+    set ties {}
+    set cells {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      lappend cells $inst
+      dict incr mix [[$inst getMaster] getName]
+      if {[[$inst getMaster] getName] in $tie_masters} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend ties [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    if {[lsort -stride 2 -index 0 $mix] ne [lsort -stride 2 -index 0 $wanted_mix]} {
+      lappend problems "cluster $cluster holds [lsort -stride 2 -index 0 $mix]"
+      continue
+    }
+    foreach inst $cells {
+      set master [$inst getMaster]
+      if {[$master getName] in $tie_masters} continue
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$master isSequential] && $pin in {CLK SE SI QN}} {
+          if {$pin eq "CLK" && [root_port $iterm] ne $clock} {
+            lappend problems "[$inst getName]/CLK is not on $clock"
+          }
+          continue
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties)} {
+          lappend problems "[$inst getName]/$pin is not tied by its cluster"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          lappend problems "[$inst getName]/$pin drives [$net getName]"
+        }
+      }
+      if {$group eq "control" && [$master isSequential]} {
+        dict incr control_flops $clock
+      }
+    }
+  }
+  dict for {clock count} $spare_control_flops {
+    set found [expr {[dict exists $control_flops $clock] ? [dict get $control_flops $clock] : 0}]
+    if {$found < $count} {
+      lappend problems "the control group has $found $clock flops, fewer than $count"
+    }
+  }
+  verdict spare_clusters [expr {![llength $problems] && [dict size $clusters]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $clusters] clusters with the full mix of [expr {[llength [concat {*}$spare_rows]] / 2}] cells, inputs on their own ties, outputs open; control group flops [lsort -stride 2 -index 0 $control_flops]"}]
+
+  # Keep-outs: macros with their halos, as the rows were cut, and every placement blockage
+  set problems {}
+  set keepouts {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    } else {
+      set margins [lrepeat 2 [ord::microns_to_dbu $macro_row_halo_x] [ord::microns_to_dbu $macro_row_halo_y]]
+    }
+    lassign $margins left bottom right top
+    lappend keepouts [list "[$inst getName] or its halo" [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+      [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [format "the blockage at %.2f %.2f um" [um [$box xMin]] [um [$box yMin]]] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set clear 0
+  dict for {name fields} $map {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set inside ""
+    foreach keepout $keepouts {
+      lassign $keepout what x1 y1 x2 y2
+      if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+        set inside $what
+        break
+      }
+    }
+    if {$inside ne ""} {
+      lappend problems "$name lies in $inside"
+    } else {
+      incr clear
+    }
+  }
+  verdict spare_keepouts [expr {![llength $problems] && $clear}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$clear spare cells clear of [llength $macros] macros with their halos and [llength [$block getBlockages]] blockages"}]
+
+  # Chain ends
+  set problems {}
+  set spare_flops 0
+  dict for {chain last} $chain_ends {
+    if {[string match $spare_prefix* $last]} {
+      lappend problems "chain $chain ends on $last"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      incr spare_flops
+    }
+  }
+  verdict spare_chain_ends [expr {![llength $problems] && [dict size $chain_ends] == $target_chains && $spare_flops}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "$spare_flops spare flops on the chains, none last; the chains end on [string map {\\ {}} [join [dict values $chain_ends] {, }]]"}]
+}
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -73,8 +73,9 @@ isic_group() {
 }
 
 # flow of the grade through placement, then that of the area-reduced derivative: its placed design, its floorplan
-# against its own outline, the same check failing on a moved outline and on a changed pin order, and sign-off's early
-# check (lock included). Both read the kit copy's key, so they run in one group.
+# against its own outline and its spare cells, the same check failing on a moved outline, a changed pin order, a chain
+# that ends on a spare flop and a spare cluster in a macro's halo, and sign-off's early check (lock included). Both read
+# the kit copy's key, so they run in one group.
 derived_group() {
   step grade_place make grade-place THREADS="$threads"
   step grade_check_placed make check-placed BUILD=build/isic_900
@@ -84,6 +85,8 @@ derived_group() {
   step compact_floorplan make compact-floorplan-check COMPACT_CHECK_DEF=build/isic_compact/place.def
   step compact_floorplan_moved make compact-floorplan-moved
   step compact_pin_order_changed make compact-pin-order-changed
+  step compact_spare_chain_end make compact-spare-chain-end
+  step compact_spare_in_halo make compact-spare-in-halo
   step compact_early signoff run signoff/isic_compact.toml -j "$threads" --early build/isic_compact/place.def --out "$out/compact_early"
 }
 

@@ -13,7 +13,9 @@ gds = "$compact/final.gds"
 
 # No [frozen] table: the derivative's layout is new, on an outline of its own (specification, section "Area-reduced
 # derivative"). Its own targets beside sign-off's: the outline, pin edges and released pin order, macros and starting
-# utilization against 65% (the floorplan check, seen to fail on a moved outline), SLVT share at most 35% of cells
+# utilization against 65%, and every spare cell where the placement put it, each cluster with its full mix and ties,
+# clear of macros, halos and blockages, and no chain ending on a spare flop (the floorplan check, seen to fail on a moved
+# outline, a changed pin order, a spare flop at a chain's end and a cluster in a halo), SLVT share at most 35% of cells
 # (synthesized and final netlists), every chain shifts through the final netlist, the four-state run, the accumulator
 # loop, no banned cell, and equivalence of the synthesized and final netlists with the RTL (make compact-checks).
 
