@@ -803,14 +803,20 @@ compact-checks:
 compact-equivalence: $(COMPACT_BUILD)/final_equivalence.pass
 	$(COMPACT_MAKE) equivalence
 
-$(COMPACT_BUILD)/final_equivalence.key: $(COMPACT_BUILD)/final.v FORCE
-	$(call content_key,$(COMPACT_BUILD)/final.v $(COMPACT_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
+# The proof runs on a copy of the final netlist without the spare cells, which reach nothing that the RTL has while
+# scan_en is 0; the copy fails where one is wired otherwise. With them in, the proof had not ended after 30 minutes,
+# against about one without (run r19).
+$(COMPACT_BUILD)/final_functional.v: $(COMPACT_BUILD)/final.v scripts/spare_bypass.py
+	python3 scripts/spare_bypass.py $< -o $@
+
+$(COMPACT_BUILD)/final_equivalence.key: $(COMPACT_BUILD)/final_functional.v FORCE
+	$(call content_key,$(COMPACT_BUILD)/final_functional.v $(COMPACT_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
 
 $(COMPACT_BUILD)/final_equivalence.pass: private BUILD = $(COMPACT_BUILD)
 $(COMPACT_BUILD)/final_equivalence.pass: private RTL_FILES = $(COMPACT_RTL)
 $(COMPACT_BUILD)/final_equivalence.pass: $(COMPACT_BUILD)/final_equivalence.key
 	@rm -f $@
-	$(call run_final_equivalence,$(COMPACT_BUILD)/final.v,$(shell mkdir -p $(COMPACT_BUILD) && readlink -f $(COMPACT_BUILD))/final_equivalence)
+	$(call run_final_equivalence,$(COMPACT_BUILD)/final_functional.v,$(shell mkdir -p $(COMPACT_BUILD) && readlink -f $(COMPACT_BUILD))/final_equivalence)
 	cp $< $@
 
 # SLVT share of the synthesized and the final netlist, against the specification's 35%
