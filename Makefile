@@ -749,7 +749,8 @@ COMPACT_PATCHES = $(sort $(wildcard eco/isic_compact/*.patch))
 .PHONY: compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-gds \
   compact-views compact-checks compact-equivalence compact-slvt compact-acc-loop compact-floorplan-check \
   compact-floorplan-moved compact-scan compact-four-state compact-banned compact-picture compact-early compact-check-placed \
-  compact-timing-paths compact-power-by-unit compact-pin-order-changed compact-spare-chain-end compact-spare-in-halo
+  compact-timing-paths compact-power-by-unit compact-pin-order-changed compact-spare-chain-end compact-spare-in-halo \
+  compact-spares-picture
 
 ifndef COMPACT_MODE
 compact-source: $(COMPACT_SOURCE)/patched.done
@@ -775,6 +776,15 @@ compact-views: $(COMPACT_BUILD)/synth.v
 compact-picture: $(COMPACT_BUILD)/synth.v
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/final.png
 	cp $(COMPACT_BUILD)/final.png doc/isic_compact_layout.png
+
+# The base with its spare clusters marked (grid clusters olive, the control group purple), from its final DEF
+compact-spares-picture: $(COMPACT_BUILD)/synth.v
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_BUILD)/final.def SPARE_MAP=$(COMPACT_SPARE_MAP) \
+	  LAYOUT_PNG=$(COMPACT_BUILD)/spares.png ISIC_BUILD_DIR=$(abspath $(COMPACT_BUILD)) \
+	  openroad -exit -no_splash scripts/spare_picture.tcl > $(COMPACT_BUILD)/logs/spare_picture.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_BUILD)/logs/spare_picture.log; exit 1; }
+	cp $(COMPACT_BUILD)/spares.png doc/isic_compact_spares.png
 
 compact-early: $(COMPACT_BUILD)/synth.v
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/place.def
