@@ -992,17 +992,196 @@ and hold, each round routed and extracted again), since nets that cross a sample
 other come out longer routed than their global route: one pin was 13 ps over the slow corner's 320 ps slew limit at
 sign-off before this step (run r16). The routed database is saved before the repair.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4 makes the derivative's base ready for fixes in metal only. The level keeps its name, limits, outline,
+pins, pin order, macro placement and grid, and gains spare cells, which the placement stage inserts after the first
+global placement and before the scan chains are stitched (``flow/isic_compact/spare_cells.tcl``). A later fix rewires
+some of them and leaves every base layer as it is. The cells are grouped in clusters. Each cluster is two rows of
+cells, 3.67 um wide and 0.54 um tall, and holds this mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 14 20
+
+   * - Function
+     - Cell
+     - Count
+     - Width (um)
+     - Row
+   * - Scan flop
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - 1.350
+     - both
+   * - NAND2
+     - NAND2xp33_ASAP7_75t_R
+     - 2
+     - 0.216
+     - both
+   * - NOR2
+     - NOR2xp33_ASAP7_75t_R
+     - 2
+     - 0.216
+     - both
+   * - Inverter
+     - INVxp33_ASAP7_75t_R
+     - 2
+     - 0.162
+     - both
+   * - AND2
+     - AND2x2_ASAP7_75t_R
+     - 1
+     - 0.324
+     - lower
+   * - OR2
+     - OR2x2_ASAP7_75t_R
+     - 1
+     - 0.324
+     - upper
+   * - Multiplexer (AO22)
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - 0.486
+     - lower
+   * - XOR2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 0.648
+     - upper
+   * - AOI22
+     - AOI22xp5_ASAP7_75t_R
+     - 1
+     - 0.324
+     - upper
+   * - Buffer, for hold and drive
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - 0.270
+     - both
+   * - Tie low, tie high
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - 0.162
+     - lower, upper
+   * - Cluster
+     - 17 cells
+     -
+     - 6.858 of row
+     - 1.852 um2
+
+The flops are the design's own scan flop. Each gate is the smallest drive of its function that the kit update leaves,
+in RVT. The update bans AOI22xp33 and XOR2xp5, so AOI22xp5 and XOR2x1 are taken. The flow's list of cells not to use
+keeps the xp cells out of synthesis and repair, but it does not bind cells that are placed by script and held. The kit
+has no two-input multiplexer, so an AO22x1 stands in for one, and with one of the cluster's inverters on the select it
+is a multiplexer. Every input of the lower row is tied to that row's TIELOx1 and every input of the upper row to its
+TIEHIx1, so a fix finds both constants in the cluster (a NAND2 used as an inverter needs a high input). Outputs are
+open. The flops' D is tied the same way, SE is on ``scan_en`` and CLK is on its clock's port net before the tree is
+built, so each spare flop is a leaf of the tree and an ECO that uses one changes neither the tree nor a chain.
+
+Clusters are placed by query of the placed database. The grid cuts the core into 10 x 5 squares of 28.51 x 28.51 um,
+the nearest whole numbers of squares to a 30 um pitch, and each square's cluster goes to the free place whose centre is
+nearest the square's centre, within the square. A place is free if both rows are whole sites of one row piece and
+clear of the macros with the 1.0 x 0.54 um halos by which the rows were cut, of every placement blockage (the channels'
+4 um pin-edge strips among them) and of the fixed cells, which are the taps and the clusters already placed. Ten
+squares lie wholly under macros, halos and strips, which leaves 40 grid clusters. The control group is placed first,
+at the centroids of placed registers, where control fixes land:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Cluster
+     - Clock
+     - Registers of the centroid
+     - Lower-left corner (um), run r19
+   * - port_core_0
+     - clk
+     - ``u_reg_port.*`` on clk (77)
+     - 65.988, 141.480
+   * - port_core_1
+     - clk
+     - ``u_reg_port.*`` on clk (77)
+     - 65.988, 140.940
+   * - port_host
+     - reg_clk
+     - ``u_reg_port.*`` on reg_clk (80)
+     - 58.104, 142.560
+   * - sequencer
+     - clk
+     - ``u_sequencer.*`` (117)
+     - 62.856, 118.260
+
+The two port_core clusters stand one above the other, about 4 um north of ``u_reg_port.core_state`` and
+``core_busy``. Together they hold 4 clk flops, 4 inverters, 4 NOR2, 2 AND2 and 2 OR2, which covers the release-order
+fix (3 clk flops, 4 inverters, 3 NOR2, 2 AND2 and 1 OR2). The group has 6 clk flops and 2 reg_clk flops in all. The
+script writes every cell's cluster, clock, master, place and orientation to
+``build/isic_compact/reports/spare_cells.csv`` and every cluster to ``spare_clusters.csv`` beside it, and
+``make compact-spares-picture`` draws the base with the clusters marked (``doc/isic_compact_spares.png``, grid clusters
+olive, the control group purple).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure, run r19
+     - Value
+   * - Clusters
+     - 44, of which 40 on the grid and 4 in the control group
+   * - Spare cells
+     - 44 x 17 = 748, of which 88 flops (86 on clk, 2 on reg_clk)
+   * - Spare area
+     - 44 x 1.852 = 81.5 um2
+   * - Share of the placed cells
+     - 748 of 65,947 cells (1.13%), 81.5 of 9,727.1 um2 of cell area without taps (0.84%)
+   * - Core taken
+     - 0.20% of 40,646.7 um2
+
+Each spare flop joins the chain of its own clock in the stripe of the design's own flops that its place falls in, so
+the design's flops keep the stripes that they have without spares. No chain ends on a spare flop, since the chains end
+in the northmost band, where the control group sits, and an ECO that makes a chain's last flop a synchronizer's first
+stage would put that stage on a scan output. The stitch step
+moves such a flop from a chain's end as it moves a synchronizer's first stage. The chains hold 1,596, 1,602, 1,606,
+1,601, 1,606, 1,600 and 1,607 clk flops (6, 12, 16, 10, 16, 10 and 16 of them spare) and chain 7 holds 87 reg_clk
+flops (2 spare).
+
+No later step may size, remove or move a spare cell. The gates, the ties and the tie nets are held (dont_touch) from
+their insertion, and the flops from the moment the tree is built, because the tree builder refuses a held sink. Every
+spare cell is placed LOCKED (FIXED in the DEF), which the legalizer, the repairs of the clock-tree, route and final
+stages and the fill leave in place. The floorplan check compares every cell of the map with the final DEF, master,
+place and orientation.
+
+The project's reports count spare cells apart from the design's own. The stage reports (``report.tcl`` of the
+derivative) give ``placed_cells`` and ``cell_area_um2`` without them and ``spare_cells`` and ``spare_area_um2`` on
+lines of their own, and the utilization with every cell. ``scripts/cells_by_unit.py`` lists them on a row of their own
+below a total that leaves them out, ``scripts/power_by_unit.py`` gives them a row of their own, and
+``scripts/slvt_share.py`` leaves them out of the share and names their count. Sign-off counts them among its placed
+cells and cell area, as it counts every cell. They are not in the synthesized netlist, so its size figures do not see
+them.
+
+The spare cells take the global route of this floorplan to its limit at the sample buffers' pin edges. With the
+released placer draw (seed 1) every arrangement of the spares that we tried left gcell edges there over the adjusted
+capacity, and 17 of 18 draws of the kept arrangement left 1 to 70 such edges, each over by a track or a few and with
+free real tracks. Without spares, 2 of 4 draws left one. The placement therefore takes seed 4, the one clean draw (run r19,
+``place_seed`` in the derivative's settings). Any later change of the placement may bring such an edge back.
+
 Sign-off
 ~~~~~~~~
 
 ``signoff/isic_compact.toml`` includes the locked limits of the derivative, which are the specification's limits with
-the outline as goals on die width, height and area. It names the derivative's design description (release 1.1's
-patched copy), reads the updated kit's corners, times the released constraint files and holds no ``[frozen]`` table,
-since the layout is new. The project's own checks (``make compact-checks``) cover the floorplan against the derivative's
-outline (2:1 core, pins on their edges in the released order, macros inside and legal, starting utilization against
-65%), which is also seen to fail on a die one row taller and on a pin order with one west pin moved; scan shift through
-every chain, the four-state run, the SLVT share of the synthesized and final netlists, the accumulator loop, banned
-cells, and the equivalence of the synthesized and final netlists with the RTL.
+the outline as goals on die width, height and area. It names the derivative's design description (release 1.1's patched
+copy), reads the updated kit's corners, times the released constraint files and holds no ``[frozen]`` table, since the
+layout is new. The project's own checks (``make compact-checks``) cover the floorplan against the derivative's outline
+(2:1 core, pins on their edges in the released order, macros inside and legal, starting utilization against 65%) and its
+spare cells (each cell of the map in place, each cluster with its full mix and ties, clear of macros, halos and
+blockages, the control group's flops, no chain ending on a spare flop), which is also seen to fail on a die one row
+taller, on a pin order with one west pin moved, on a chain that ends on a spare flop and on a cluster moved into a
+sample buffer's halo; scan shift through every chain, the four-state run, the SLVT share of the synthesized and final
+netlists, the accumulator loop, banned cells, and the equivalence of the synthesized and final netlists with the RTL.
+The final netlist is proved on a copy without the spare cells (``scripts/spare_bypass.py``), which first checks that
+they reach nothing that the RTL has while ``scan_en`` is 0. With them in, the proof had not ended after 30 minutes (run
+r19). Sign-off's own equiv and rtl checks take the netlist with the spares.
 
 CI runs sign-off's early check on the derivative's placed design, its placed-design and floorplan checks and both
 failing copies. Its function checks are those of release 1.1's copy, which CI already runs. CI's groups run side by
