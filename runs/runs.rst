@@ -218,6 +218,16 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 64,202
      - 9,767
+   * - r19
+     - 1dc5d83, release 1.4's spare-cell base of the derivative, on r18's synthesis and floorplan
+     - derivative to GDS and views with 748 spare cells, placer seed 4 (the one clean draw of 18); SIGNOFF PASS
+     - +20.7 (sign-off +28.5)
+     - 0
+     - +10.2 (sign-off +25.9 at SS, +9.9 at FF)
+     - none
+     - 0
+     - 65,947 (748 spare)
+     - 9,905 (81.5 spare)
 
 The 900 MHz grade
 -----------------
@@ -283,4 +293,5 @@ corner on the sustained workload at 800 MHz, with both macro estimates.
 Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full_route`, :doc:`r04_first_signoff`,
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
-:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`, :doc:`r18_release_1_3`.
+:doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`, :doc:`r18_release_1_3`,
+:doc:`r19_spare_cells`.
