@@ -123,7 +123,7 @@ Equivalence with the spares in
 ------------------------------
 
 The project's proof of the final netlist against the RTL took about a minute in r18. With the spare cells in, it
-was still searching after 1,800 s, where we stopped it (``eqcheck: the search is at work, 1800 s of 3600``). Each
+was still searching after 1,800 s of its 3,600 s budget, where we stopped it. Each
 spare flop is a register that the RTL lacks, and its D is tied while scan_en is held at 0. The proof now runs on a
 copy without the spare cells (``scripts/spare_bypass.py``), which first checks that no spare gate drives a net, that
 the tie nets hold only spare pins, that every spare flop's D is tied and that its QN reaches only scan inputs, and
