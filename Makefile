@@ -1117,17 +1117,21 @@ compact-eco-slvt: $(COMPACT_ECO_BUILD)/synth.v $(COMPACT_ECO_BUILD)/final.v
 compact-eco-banned: $(COMPACT_ECO_BUILD)/synth.v $(COMPACT_ECO_BUILD)/final.v $(COMPACT_ECO_BUILD)/final.def
 	python3 scripts/check_banned.py $(COMPACT_ECO_BUILD)/synth.v $(COMPACT_ECO_BUILD)/final.v $(COMPACT_ECO_BUILD)/final.def
 
-# Equivalence of the synthesis and of the ECO's netlist with the patched RTL
+# Equivalence of the synthesis and of the ECO's netlist with the patched RTL. As for the base, the proof runs on a copy
+# without the spare cells that the ECO left unused; the ones it took stay in.
 compact-eco-equivalence: $(COMPACT_ECO_BUILD)/final_equivalence.pass
 	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) RTL_FILES="$(COMPACT_ECO_RTL)" equivalence
 
-$(COMPACT_ECO_BUILD)/final_equivalence.key: $(COMPACT_ECO_BUILD)/final.v FORCE
-	$(call content_key,$(COMPACT_ECO_BUILD)/final.v $(COMPACT_ECO_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
+$(COMPACT_ECO_BUILD)/final_functional.v: $(COMPACT_ECO_BUILD)/final.v scripts/spare_bypass.py
+	python3 scripts/spare_bypass.py --keep-used $< -o $@
+
+$(COMPACT_ECO_BUILD)/final_equivalence.key: $(COMPACT_ECO_BUILD)/final_functional.v FORCE
+	$(call content_key,$(COMPACT_ECO_BUILD)/final_functional.v $(COMPACT_ECO_RTL) tools/equivalence/isic_final.yaml.in,$(value run_final_equivalence))
 
 $(COMPACT_ECO_BUILD)/final_equivalence.pass: private BUILD = $(COMPACT_ECO_BUILD)
 $(COMPACT_ECO_BUILD)/final_equivalence.pass: private RTL_FILES = $(COMPACT_ECO_RTL)
 $(COMPACT_ECO_BUILD)/final_equivalence.pass: $(COMPACT_ECO_BUILD)/final_equivalence.key
 	@rm -f $@
-	$(call run_final_equivalence,$(COMPACT_ECO_BUILD)/final.v,$(shell mkdir -p $(COMPACT_ECO_BUILD) && readlink -f $(COMPACT_ECO_BUILD))/final_equivalence)
+	$(call run_final_equivalence,$(COMPACT_ECO_BUILD)/final_functional.v,$(shell mkdir -p $(COMPACT_ECO_BUILD) && readlink -f $(COMPACT_ECO_BUILD))/final_equivalence)
 	cp $< $@
 endif

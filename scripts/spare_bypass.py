@@ -27,6 +27,8 @@ def main():
     parser.add_argument("netlist", help="final gate netlist")
     parser.add_argument("-o", "--output", required=True, help="copy without the spare cells")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--keep-used", action="store_true",
+                        help="keep the spare cells that an ECO has wired into the design, and leave out only the rest")
     args = parser.parse_args()
 
     try:
@@ -61,6 +63,19 @@ def main():
         outside = [load for load in loads.get(net, []) if not load[0].startswith(args.prefix)]
         if outside:
             fail(f"tie net {net} also holds {outside[0][0]}/{outside[0][1]}")
+    # Spare cells that an ECO has taken: a flop whose D, or a gate none of whose inputs, is left on a spare tie net
+    used = set()
+    if args.keep_used:
+        for name, (master, pins, _) in spares.items():
+            if master.startswith("TIE"):
+                continue
+            if master.startswith("SDF"):
+                if pins.get("D") not in tie_nets:
+                    used.add(name)
+            elif not any(net in tie_nets for pin, net in pins.items() if pin not in OUTPUTS):
+                used.add(name)
+        spares = {name: entry for name, entry in spares.items() if name not in used}
+
     bypass = {}
     for name, (master, pins, _) in spares.items():
         if master.startswith("TIE"):
@@ -120,7 +135,7 @@ def main():
         handle.write(copy)
     flops = len(bypass)
     print(f"spare_bypass: {len(spares)} spare cells left out ({flops} flops bypassed on their chains), "
-          f"{len(instances) - len(spares)} cells kept")
+          f"{len(used)} used spare cells kept, {len(instances) - len(spares)} cells kept in all")
 
 
 if __name__ == "__main__":

@@ -152,15 +152,33 @@ proc take_spare {role master_pattern {clock ""}} {
     if {![string match $master_pattern [[$inst getMaster] getName]]} continue
     if {$clock ne "" && [clock_port [$inst findITerm CLK]] ne $clock} continue
     dict set ::used_spares $role $inst
+    # The base holds its spare cells untouchable, so that no repair sizes or removes them; the one taken is freed
+    # for its connections and held again before the results are written.
+    $inst setDoNotTouch 0
     return $inst
   }
   error "no free spare cell $master_pattern [expr {$clock eq {} ? {} : "on $clock"}] left for $role"
 }
 
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
+# The base also holds the spare cells' tie and scan nets, so a held net is freed for the one change and held again.
+proc move_iterm {iterm net} {
+  set old [$iterm getNet]
+  set held {}
+  foreach touched [list $old $net] {
+    if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+      $touched setDoNotTouch 0
+      lappend held $touched
+    }
+  }
   $iterm disconnect
   $iterm connect $net
+  foreach touched $held {
+    $touched setDoNotTouch 1
+  }
+}
+
+proc connect_pin {inst pin net} {
+  move_iterm [$inst findITerm $pin] $net
 }
 
 proc new_net {name} {
@@ -282,8 +300,7 @@ foreach item $moved_pins {
     set target $closed_net
   }
   puts [format "eco: %s/%s moves to %s" [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] [$target getName]]
-  $iterm disconnect
-  $iterm connect $target
+  move_iterm $iterm $target
 }
 
 # Nets whose pins changed lose their wires and are routed again; all others keep theirs.
@@ -347,8 +364,7 @@ for {set round 1} {$round <= 3} {incr round} {
     connect_pin $buffer A [$iterm getNet]
     set buffered_net [new_net eco_hold_[llength $hold_buffers]]
     connect_pin $buffer Y $buffered_net
-    $iterm disconnect
-    $iterm connect $buffered_net
+    move_iterm $iterm $buffered_net
     lappend hold_buffers [list [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] [$buffer getName]]
   }
   incr route_violations [route_changed_nets $before hold_$round]
@@ -383,6 +399,10 @@ if {[llength $cell_changes]} {
   error "the ECO changed cells: [lrange $cell_changes 0 19]"
 }
 
+
+dict for {role inst} $used_spares {
+  $inst setDoNotTouch 1
+}
 
 # Reports
 source $flow_dir/report.tcl
