@@ -314,16 +314,21 @@ proc net_states {} {
   return $states
 }
 
+# The changed nets go first and give way last. Without that the router moved a short piece of a neighbour's wire
+# beside a taken spare cell to make way (run r19).
 proc route_changed_nets {before step} {
+  set changed {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [net_state $net] && [$net getWire] ne "NULL"} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+    lappend changed $name
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::report_dir/eco_$step.drc.rpt -verbose 0
+  detailed_route -output_drc $::report_dir/eco_$step.drc.rpt -verbose 0 -first_nets $changed
   set drc_file [open $::report_dir/eco_$step.drc.rpt]
   set violations [regexp -all -line {^violation type:} [read $drc_file]]
   close $drc_file
