@@ -1073,7 +1073,8 @@ compact-eco-routes-untouched: $(COMPACT_ECO_BUILD)/final.def $(COMPACT_BUILD)/fi
 	fi
 
 compact-eco-floorplan: $(COMPACT_ECO_BUILD)/final.def
-	$(COMPACT_FLOORPLAN_CHECK) CHECK_DEF=$(COMPACT_ECO_BUILD)/final.def CHECK_NETLIST=$(COMPACT_ECO_BUILD)/synth.v \
+	$(COMPACT_FLOORPLAN_CHECK) CHECK_SPARES_USED=$(abspath $(COMPACT_ECO_BUILD)/reports/eco_update.txt) \
+	  CHECK_DEF=$(COMPACT_ECO_BUILD)/final.def CHECK_NETLIST=$(COMPACT_ECO_BUILD)/synth.v \
 	  ISIC_BUILD_DIR=$(abspath $(COMPACT_ECO_BUILD)) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(COMPACT_ECO_BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(COMPACT_ECO_BUILD)/logs/check_floorplan.log; exit $$status

@@ -723,6 +723,23 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
       dict incr wanted_mix $master
     }
   }
+  # Spare cells that an ECO has taken are wired into the design, and are listed in its report.
+  set used_spares [dict create]
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {[catch {open $::env(CHECK_SPARES_USED)} channel]} {
+      lappend problems "cannot read $::env(CHECK_SPARES_USED)"
+    } else {
+      while {[gets $channel line] >= 0} {
+        if {[lindex $line 0] eq "spare_used"} {
+          dict set used_spares [lindex $line 2] [lindex $line 1]
+        }
+      }
+      close $channel
+      if {![dict size $used_spares]} {
+        lappend problems "$::env(CHECK_SPARES_USED) lists no spare cell in use"
+      }
+    }
+  }
   set control_flops [dict create]
   set tie_masters [lsort -unique [lmap {kind master} [concat {*}$spare_rows] { expr {$kind eq "tie" ? $master : [continue]} }]]
   dict for {cluster names} $clusters {
@@ -750,6 +767,12 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
     foreach inst $cells {
       set master [$inst getMaster]
       if {[$master getName] in $tie_masters} continue
+      if {[dict exists $used_spares [$inst getName]]} {
+        if {$group eq "control" && [$master isSequential]} {
+          dict incr control_flops $clock
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -777,7 +800,7 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
     }
   }
   verdict spare_clusters [expr {![llength $problems] && [dict size $clusters]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $clusters] clusters with the full mix of [expr {[llength [concat {*}$spare_rows]] / 2}] cells, inputs on their own ties, outputs open; control group flops [lsort -stride 2 -index 0 $control_flops]"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $clusters] clusters with the full mix of [expr {[llength [concat {*}$spare_rows]] / 2}] cells, inputs on their own ties, outputs open[expr {[dict size $used_spares] ? ", but [dict size $used_spares] taken by an ECO" : ""}]; control group flops [lsort -stride 2 -index 0 $control_flops]"}]
 
   # Keep-outs: macros with their halos, as the rows were cut, and every placement blockage
   set problems {}
