@@ -1083,26 +1083,17 @@ compact-eco-scan: $(COMPACT_ECO_BUILD)/final.v
 	SCAN_WORK=$(COMPACT_ECO_BUILD)/scan bash scripts/scan_shift.sh --netlist $(COMPACT_ECO_BUILD)/final.v
 
 # Chains keep the base's lengths, so an ECO that used a spare flop changed no chain.
-define compare_chain_lengths
-	awk '$$1 == "chain" { print $$2, $$3 }' $(1) > $(COMPACT_ECO_BUILD)/scan/base_lengths.txt
-	awk '$$1 == "chain" { print $$2, $$3 }' $(2) > $(COMPACT_ECO_BUILD)/scan/eco_lengths.txt
-	test -s $(COMPACT_ECO_BUILD)/scan/base_lengths.txt
-	paste -d ' ' $(COMPACT_ECO_BUILD)/scan/base_lengths.txt $(COMPACT_ECO_BUILD)/scan/eco_lengths.txt | \
-	  awk '{ printf "chain %s: base %s, ECO %s\n", $$1, $$2, $$4; if ($$1 != $$3 || $$2 != $$4) bad = 1 } END { exit bad }'
-endef
-
 compact-eco-chain-lengths:
-	test -s $(COMPACT_BUILD)/scan/chains.txt && test -s $(COMPACT_ECO_BUILD)/scan/chains.txt
-	$(call compare_chain_lengths,$(COMPACT_BUILD)/scan/chains.txt,$(COMPACT_ECO_BUILD)/scan/chains.txt)
+	python3 scripts/chain_lengths.py $(COMPACT_BUILD)/scan/chains.txt $(COMPACT_ECO_BUILD)/scan/chains.txt
 
 # The comparison must fail on a chain file with one flop more in chain 7.
 compact-eco-chain-lengths-changed:
 	@mkdir -p $(COMPACT_ECO_BUILD)/bad
 	awk '$$1 == "chain" && $$2 == 7 { $$3 = $$3 + 1 } { print }' $(COMPACT_ECO_BUILD)/scan/chains.txt > $(COMPACT_ECO_BUILD)/bad/chains.txt
-	@if ( $(call compare_chain_lengths,$(COMPACT_BUILD)/scan/chains.txt,$(COMPACT_ECO_BUILD)/bad/chains.txt) ) > /dev/null 2>&1; then \
+	@if python3 scripts/chain_lengths.py $(COMPACT_BUILD)/scan/chains.txt $(COMPACT_ECO_BUILD)/bad/chains.txt > $(COMPACT_ECO_BUILD)/bad/chain_lengths.log 2>&1; then \
 	  echo "chain lengths with one more flop in chain 7: not caught"; exit 1; \
 	else \
-	  echo "chain lengths with one more flop in chain 7: FAIL as expected"; \
+	  tail -n 1 $(COMPACT_ECO_BUILD)/bad/chain_lengths.log; echo "chain lengths with one more flop in chain 7: FAIL as expected"; \
 	fi
 
 compact-eco-four-state: private BUILD = $(COMPACT_ECO_BUILD)
