@@ -352,3 +352,97 @@ derivative's own outline.
      - The derivative shares release 1.1's source copy and function checks, and CI runs its groups of steps side by
        side. CI is measured against 1,200 s.
      - CI time in the run record of release 1.3
+
+Release 1.4: spare-cell base and metal-only ECO
+-----------------------------------------------
+
+The specification's sections on the spare-cell base of the derivative and on the metal-only ECO of the reset release
+order were reviewed against the requirements, the interface specification, the register port's RTL, the constraints,
+the scan stitching and the sign-off command's logic checks, by reading only, for faults at limits, errors and mode
+changes. Rows D1 to D7 came from that review and were fixed in the plan before the work started. Rows D8 to D10 were
+found while the level was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Blocking the core side on every register-port reset breaks the locked reset_reg run's commit trial, where the
+       request still reaches the core at the edge at which release 1.1 takes it, so a register-port reset alone would
+       no longer behave as in release 1.1.
+     - Serious
+     - A flag blocks the core side only where the two resets overlap, set at a ``clk`` edge at which the core reset
+       is active and the synchronized ``reg_rst_n`` is low, and cleared when that is high.
+     - The locked runs on the patched copy, its synthesis and the ECO's netlist (sign-off bench and gatesim of
+       isic_compact_eco); the hand-made mutant that sets the flag on every register-port reset fails reset_reg
+       (``make reset-order-mutants``)
+   * - D2
+     - The new path from the ``reg_rst_n`` pin into ``clk`` could not be signed off with the register port's 2.0 ns
+       budget under the crossings' 1.25 ns bound.
+     - Serious
+     - The derivative's limits give ``reg_rst_n`` the resets' 0.625 ns in functional mode, against each clock that it
+       reaches. The ECO level's constraints time the pin against ``reg_clk`` and ``clk`` with that budget, so both of
+       its crossings keep the 1.25 ns bound.
+     - Sign-off sdc, constrained and slack of both derivative levels; sign-off's early check on the ECO level in CI
+   * - D3
+     - The fix cannot cover resets that do not overlap: at power-up with ``rst_n`` low from 0 to 10 ns and
+       ``reg_rst_n`` low from 20 to 60 ns the core takes a write held in the register side's random state.
+     - Serious
+     - The claim is made for overlapping resets, and a power-up rule with the least overlap is given in the interface
+       specification, section "Reset release order".
+     - The new testbench cases on the patched copy, which fail on release 1.1's RTL
+   * - D4
+     - Two planned mutants (a one-stage synchronizer and one reset by the core reset) are cycle-identical at every
+       port with the fix, so no test can catch them.
+     - Serious
+     - The hand-made mutants change what a port shows: the block removed, the flag set by every register-port reset,
+       the flag cleared at the end of the core reset. Synchronizer depth is left to sign-off's crossings check.
+     - ``make reset-order-mutants``; sign-off crossings of isic_compact_eco
+   * - D5
+     - "Every request gets exactly one acknowledge" contradicts the interface specification for a held access taken
+       during a register-port reset, and for outputs in the first four cycles after assertion.
+     - Minor
+     - Only requests raised after the later release are counted, and ``reg_ack`` is not judged in the first four
+       ``reg_clk`` cycles after assertion.
+     - The new testbench cases
+   * - D6
+     - Chains end in the northmost band, where the spare flops beside the register port sit, and an ECO that made a
+       chain's last flop a synchronizer's first stage would put it on a scan output.
+     - Minor
+     - No chain ends on a spare flop.
+     - Floorplan check of the base and the ECO level, which fails on a copy with a spare flop at a chain's end
+       (``make compact-spare-chain-end``); sign-off crossings of isic_compact_eco
+   * - D7
+     - A synchronizer reset by ``reg_rst_n`` cannot be built from spare scan flops, which have no reset pin.
+     - Minor
+     - A plain two-flop synchronizer with the pin on the first stage's D, as the released reset synchronizers.
+     - Sign-off crossings and equivalence of isic_compact_eco
+   * - D8
+     - The layout scripts called two of the router's own commands (its wiring check in the finish stage and its
+       repair of the routed design in the derivative's route stage), which the project keeps out of flow/.
+     - Minor
+     - Both commands moved into hooks under tools/. The four released builds' synthesized and final netlists and DEFs
+       came out identical to run r18's, and their GDS differed only in the time stamps that the GDS writer put in,
+       which it now leaves out.
+     - Rebuild of the released levels in run r20, compared with run r18's files
+   * - D9
+     - The derivative's route stage counted a missing congestion report as no edge over the adjusted capacity, so the
+       figure rested on the router writing the report only when some edge is over.
+     - Moderate
+     - The count is read from the congestion summary of the router's last global route, and the stage stops when
+       that summary can't be read.
+     - ``scripts/check_route_overflow.sh`` in CI, which refuses empty, missing and garbled copies of the router's
+       output
+   * - D10
+     - With ``reg_rst_n`` timed against both clocks, the shift mode's 2 ns budget for every port left its paths 1.2 ns
+       over the crossings' 1.25 ns bound (sign-off slack of a trial ECO in run r20, shift mode only). No design can
+       meet both.
+     - Moderate
+     - In the ECO level's shift constraints ``reg_rst_n`` is held high by case analysis, as the tester holds it
+       through a shift. The interface specification states the rule.
+     - Sign-off sdc, constrained and slack of isic_compact_eco in shift mode

@@ -26,7 +26,8 @@ released at any time, because both edges are synchronized inside the block. Each
 length (see the specification, section "Clocks and resets") with its clock running. The two resets are independent,
 with one rule: whenever they overlap, power-up included, ``rst_n`` must be released no earlier than ``reg_rst_n``.
 Released the other way round, the core can take a register request from before the register-port reset, with address
-and data that this reset is clearing. The rule holds for all three builds. The outcome of a reset of either domain
+and data that this reset is clearing. The rule holds for every build but the derivative's ECO build of release 1.4
+(``isic_compact_eco``), which has a power-up rule instead (section "Spare cells and the metal-only ECO" below). The outcome of a reset of either domain
 alone, and of an access that meets one, is given in the interface specification, section "Resets".
 
 After a core reset the top must:
@@ -775,6 +776,80 @@ kind and by unit, from ``make compact-power-by-unit``:
      - 37.44
      - 24.00
      - 81.55
+
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.4 rebuilds the derivative's base (``isic_compact``) with spare cells and makes the first change of it in
+metal alone, the ECO build ``isic_compact_eco``. **The modem's next die takes ``isic_compact_eco``.** Its base layers
+(every cell, fill included, in the same place) are those of the spare-cell base, so the two share all masks below M1,
+and a later fix of the same kind again costs metal masks only. Outline, pins, pin order, macros, bump array and grid
+are release 1.3's. The top should still take the ECO build's own views (``make compact-eco-views``), since its timing
+and parasitics are its own. The base's
+figures come from run r19 and the ECO's from run r20.
+
+The base holds 748 spare cells in 44 clusters, 81.5 um2 or 0.84% of the placed cell area (specification, section
+"Spare cells"). Each cluster has two SDFHx1 scan flops, two NAND2, two NOR2, two inverters, one AND2, one OR2, one
+AO22 for a multiplexer, one XOR2x1, one AOI22xp5 and two BUFx2, tied to its own TIELO and TIEHI cells, with outputs
+open. Forty clusters stand on a 10 x 5 grid of 28.51 um squares clear of macros, halos and pin-edge strips, and four
+form the control group beside the register port and the sequencer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Cluster
+     - Clock of its flops
+     - Lower-left corner (um)
+     - Beside
+   * - port_core_0, port_core_1
+     - ``clk``
+     - (65.988, 141.480), (65.988, 140.940)
+     - the register port's core-side registers
+   * - port_host
+     - ``reg_clk``
+     - (58.104, 142.560)
+     - the register port's host-side registers
+   * - sequencer
+     - ``clk``
+     - (62.856, 118.260)
+     - the sequencer
+
+The map of every cluster is ``reports/spare_clusters.csv`` of the base's build, and of every spare cell
+``reports/spare_cells.csv``; the picture is ``doc/isic_compact_spares.png`` (``make compact-spares-picture``). Spare
+flops are leaves of their clock's tree and sit in the chains, never at a chain's end: chains 0 to 6 have 1,596, 1,602,
+1,606, 1,601, 1,606, 1,600 and 1,607 flops on ``clk`` (6 to 16 of them spare) and chain 7 has 87 on ``reg_clk`` (2
+spare). The ECO keeps these lengths.
+
+The ECO build removes the release-order rule of the resets (interface specification, section "Reset release order").
+It took 10 spare cells of the control group's ``port_core`` clusters: three flops for the new synchronizer and the
+hold flag, two inverters, a NAND2, an AND2, a NOR2 and two BUFx2 for hold on the synchronizer's input. It left 738,
+among them 85 flops. It rerouted 10 nets and added 7, and changed no other wire. The masks that change, by an XOR of
+the two GDS (``make compact-eco-masks``), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Shapes that differ
+   * - M1 and all base layers below it (V0, LISD, LIG, gate, active, implants, Vt, well)
+     - none
+   * - V1, M2, V2, M3, V3, M4
+     - 68, 50, 64, 53, 47, 42
+   * - V4, M5, V5, M6, V6, M7
+     - 41, 30, 19, 20, 24, 12
+   * - V7, M8, V8, M9
+     - none
+
+So twelve masks change, V1 to M7. The top must hold ``reg_rst_n`` high for the whole of a scan shift in this build.
+
+Power-up rule of ``isic_compact_eco``: both resets must be applied after power-up so that they overlap, with
+``reg_rst_n`` still low at least 5 ``clk`` periods (6.25 ns) after ``rst_n`` falls and ``rst_n`` still low at least 2
+``clk`` periods (2.5 ns) after ``reg_rst_n`` falls. Asserting both at once for their minimum lengths meets it. After
+that, and at any later time, the two resets may be released in either order. Every other build keeps the rule of
+section "Resets" above.
 
 
 Hand-off views
