@@ -228,6 +228,18 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 65,947 (748 spare)
      - 9,905 (81.5 spare)
+   * - r20
+     - release 1.4's metal-only ECO of the derivative (isic_compact_eco), on r19's base
+     - the ECO stage on the base's final database: 10 spare cells taken, 10 nets rerouted and 7 new, masks V1 to M7
+       changed; sign-off of the ECO level; the released levels' final stages rebuilt identical to r18's but for the GDS
+       time stamps
+     - +20.6 (stage's extraction)
+     - 0
+     - +10.2 at FF (stage's extraction)
+     - none (route of the changed nets only)
+     - 0
+     - 65,947 (748 spare, 10 of them used)
+     - 9,905 (81.5 spare)
 
 The 900 MHz grade
 -----------------
@@ -294,4 +306,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
 :doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`, :doc:`r18_release_1_3`,
-:doc:`r19_spare_cells`.
+:doc:`r19_spare_cells`, :doc:`r20_metal_eco`.

@@ -53,6 +53,24 @@ isic_compact,symbol_cycle_margin,97
 isic_compact,synth_cells,54807
 isic_compact,timed_endpoints,48909
 isic_compact,wire_length_um,617798
+isic_compact_eco,bench_loop_cycles,16310
+isic_compact_eco,bench_macs,2
+isic_compact_eco,bench_symbol_cycles,16287
+isic_compact_eco,cell_area_um2,9727.12
+isic_compact_eco,core_area_um2,40646.7
+isic_compact_eco,decision_loop_margin,686
+isic_compact_eco,die_area_um2,42512.9
+isic_compact_eco,excepted_endpoints,300
+isic_compact_eco,exceptions,9
+isic_compact_eco,hold_slack_ns,0.009885
+isic_compact_eco,max_delays_ns,1.25
+isic_compact_eco,period_ns,1.25
+isic_compact_eco,power_mw,81.7358
+isic_compact_eco,setup_slack_ns,0.02849
+isic_compact_eco,symbol_cycle_margin,97
+isic_compact_eco,synth_cells,54743
+isic_compact_eco,timed_endpoints,49089
+isic_compact_eco,wire_length_um,626735
 isic_eco,bench_loop_cycles,16310
 isic_eco,bench_macs,2
 isic_eco,bench_symbol_cycles,16287
