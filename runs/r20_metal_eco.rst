@@ -196,6 +196,14 @@ base's (run r19):
      - 626,660 um
      - 626,735 um
 
+CI
+--
+
+On a clean clone of cfbe70c with HOME unset, ``bash .ci/run`` passed its 33 steps in 448 s (7 min 28 s), against the
+aim of 1,200 s. The new steps took: the ECO level's lock, design and bench 47 s, its synthesis 26 s, its early check
+57 s, the overflow reading under 1 s, the reset-order mutants 146 s, and the derivative's two spare-cell copies 13 and
+12 s.
+
 Not run
 -------
 

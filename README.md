@@ -21,6 +21,35 @@ five builds, in
 
 ## Status
 
+**Release 1.4 is built and signed off level by level, and its clean release run is still to come.** It gives the
+area-reduced derivative's base spare cells (`isic_compact`, run r19) and makes the first change of it in metal alone,
+the ECO build `isic_compact_eco` (run r20), which removes the rule that `rst_n` be released no earlier than
+`reg_rst_n` and is the build the modem's next die takes. In development builds, `signoff run` gave `SIGNOFF PASS` at
+the base (29 checks passed, commit 1dc5d83) and at the ECO build (29 passed, commit cfbe70c, whose record added the
+level's rows to runs/signoff.csv), and every own check of both passed. The four released levels' synthesized and
+final netlists and DEFs came out identical to run r18's after the layout scripts' changes of this release (run r20).
+A `make signoff` and `make release` from a fresh clone of one commit, with six levels, has not been run, so release
+1.4 is not released: the base's new figures are not yet in runs/signoff.csv, and no commit holds a clean run's
+verdicts. The figures below come from those two runs, beside release 1.3's (run r18):
+
+| figure | base with spare cells (r19) | ECO build (r20) | release 1.3 (r18) |
+|---|---|---|---|
+| setup slack at SS, func | +28.5 ps | +28.5 ps | +43.3 ps |
+| hold slack at SS and FF | +25.9 ps, +9.9 ps | +25.9 ps, +9.9 ps | +26.9 ps, +10.3 ps |
+| static IR drop, worst rail | 1.27% (VDD) | 1.27% (8.9 mV) | 1.27% VDD, 1.11% VSS |
+| SLVT share, final (synthesized) | 7.1% (4.3%) | 7.1% (4.4%) | 5.1% (4.3%) |
+| placed cells, of which spare | 65,947, 748 (81.5 um2, 0.84% of the cell area) | 65,947, 748 | 64,202 |
+| placed utilization | 69.81% | 69.81% | 69.47% |
+| global-route edges over the adjusted capacity | 0, read from the router's summary, at placer seed 4 | route of the changed nets only | 0 |
+| spare cells used and left | none used | 10 used, 738 left (85 flops) | no spare cells |
+| nets rerouted by the ECO | | 10 rerouted, 7 new (sign-off: 17) | |
+| changed masks | | V1 to M7 (12); none on M1, the base layers, V7, M8, V8, M9 | |
+| power on the workload at TT | 81.74 mW | 81.74 mW | 81.55 mW |
+
+The base's zero overflow rests on one placer draw: 17 of 18 draws of the kept spare arrangement left 1 to 70 gcell
+edges over the adjusted capacity at the sample buffers' pin edges, all with free tracks, and seed 4 is the one that
+left none (run r19). It also costs about 15 ps of setup against release 1.3.
+
 **Release 1.3 adds the area-reduced derivative `isic_compact`**, release 1.1's function at 800 MHz on a die of
 289.44 x 146.88 um, 18% smaller than release 1.1's, for the modem's next die (run r18, commit 5b39840). A
 `make signoff` from a fresh clone with build/ empty rebuilt all five levels to GDS and hand-off views and gave
@@ -119,30 +148,33 @@ Figures come from the sign-off runs of run r15 (a `make signoff` from a fresh cl
 unless the last column names another source. Those of the three released builds equal runs r11 and r13. The grade is
 timed at 1.111 ns against the same limits with the core period and the longest crossing bound at 1.111 ns. The
 area-reduced derivative's figures come from run r18 (a `make signoff` from a fresh clone of 5b39840 with build/
-empty); its outline is its own, fixed for the smaller slot at 65% starting utilization, not the requirements' 53%.
+empty); its outline is its own, fixed for the smaller slot at 65% starting utilization, not the requirements' 53%. The
+ECO build's figures come from run r20, a development run of `signoff run` on its own, not yet from a clean release
+run; its base with spare cells is in the status above (run r19).
 
-| target | limit | frozen build | kit-updated build | release 1.1 | 900 MHz grade | area-reduced derivative | from |
-|---|---|---|---|---|---| --- |---|
-| setup at SS, every mode | 1.25 ns (grade 1.111 ns), 35 ps uncertainty, 5% OCV | +29.3 ps | +24.0 ps | +24.0 ps | +15.3 ps | +43.3 ps | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty | +10.3 ps (FF), +32.4 ps (SS) | +12.4 ps (FF), +33.4 ps (SS) | +12.5 ps (FF), +33.4 ps (SS) | +9.7 ps (FF), +30.1 ps (SS) | +10.3 ps (FF), +26.9 ps (SS) | sign-off slack |
-| port budgets | 450/600/680/560 ps, register port 2.0 ns | met | met | met | met | met | sign-off sdc, constrained, slack |
-| outline | 2:1, west to east, 53% starting utilization, frozen | die 319.896 x 162.000 um, 53.12% for the present netlist | same (frozen check) | same (frozen check), 53.14% for the patched netlist | release 1.1's (frozen check, floorplan check), 53.33% for its netlist, reported only | its own, fixed and locked: die 289.44 x 146.88 um, 2:1, 65.04% starting for its netlist against the derivative's own 65% | goals; floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | met | sign-off routing; floorplan check |
-| static IR drop | at most 2.5% per rail | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.40% (16.8 mV) VDD, 1.90% VSS | 1.27% (8.9 mV) VDD, 1.11% VSS, its own bump array | sign-off ir, bump array of the integration notes |
-| clock-pin slew at TT | at most 60 ps | 30.1 ps | 30.7 ps | 30.7 ps | 27.7 ps | 32.0 ps | sign-off clocks |
-| SLVT share | at most 35% of cells | 0.6% (378 of 63,806); 4.4% at synthesis | 0.6% (378 of 64,266) | 0.6% (379 of 64,287) | 8.5% (5,460 of 64,280); 5.5% at synthesis | 5.1% (3,253 of 64,202); 4.3% at synthesis (2,360 of 54,807) | own SLVT check on the synthesized and final netlists |
-| convolver accumulate | one-cycle loop | one-cycle loop, 888.0 ps of slack with ideal clocks | same logic | same logic | one-cycle loop, 734.2 ps of slack at 1.111 ns | one-cycle loop, 883.9 ps of slack | own accumulator-loop check on the synthesized netlist |
-| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 | 16,287 | same RTL | 16,287 | 16,287 | 16,287 | testbench run workload |
-| decision loop, no contention | 12,900 + 8,192/M = 16,996 | 16,310 | same RTL | 16,310 | 16,310 (18.1 us) | 16,310 | testbench run loop |
-| convolver MACs M | 2 to 4 | 2 | 2 | 2 | 2 | 2 | testbench |
-| placed cells | about 50,000 | 63,806 (table by unit in the specification) | 64,266 | 64,287 | 64,280 | 64,202 | sign-off placement |
-| DRC, LVS, routing | no class beyond a stock block's; clean | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (87 of 435 windows) | sign-off drc, lvs, routing |
-| equivalence | netlist equal to the RTL | pass | pass | pass, final netlist proved equal to the patched RTL | pass, synthesis and final netlist proved equal to its RTL | pass, synthesis and final netlist proved equal to its RTL | sign-off equiv, rtl; own equivalence runs |
-| register-port reset with a commit waiting | an access in the first cycle after each reset is handled correctly | miss (reg_reset_commit) | miss (reg_reset_commit) | pass: reset_reg with the commit sweep on the patched RTL, synthesis and final netlist | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist at 1.111 ns (runs r14 and r15) | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist (run r18) | testbench; sign-off bench and gatesim; runs r14 and r15 |
-| scan | every chain shifts | 8 chains pass | 8 chains pass | 8 chains pass, chain 3 of 1,591 and chain 7 of 85 flops | 8 chains pass, release 1.1's lengths | 8 chains pass, chains of 1,590 or 1,591 flops and 85 on reg_clk | own scan shift on the final netlist |
-| banned cells | none in the ECO builds | 0 | 0 | 0 | 0 (synthesis, netlist, layout) | 0 (synthesis, netlist, layout) | own banned-cell check |
-| wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | 108.3 pF | 109.7 pF (updated kit) | 111.6 pF (updated kit) | sign-off parasitics at SS |
-| power on the workload | | 81.1 mW at TT, macros estimated (integration notes, "Power budget") | 81.3 mW | 81.3 mW | 88.0 mW at 900 MHz | 81.6 mW | sign-off power |
+| target | limit | frozen build | kit-updated build | release 1.1 | 900 MHz grade | area-reduced derivative (release 1.3) | ECO build (release 1.4) | from |
+|---|---|---|---|---|---|---|---|---|
+| setup at SS, every mode | 1.25 ns (grade 1.111 ns), 35 ps uncertainty, 5% OCV | +29.3 ps | +24.0 ps | +24.0 ps | +15.3 ps | +43.3 ps | +28.5 ps | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | +10.3 ps (FF), +32.4 ps (SS) | +12.4 ps (FF), +33.4 ps (SS) | +12.5 ps (FF), +33.4 ps (SS) | +9.7 ps (FF), +30.1 ps (SS) | +10.3 ps (FF), +26.9 ps (SS) | +9.9 ps (FF), +25.9 ps (SS) | sign-off slack |
+| port budgets | 450/600/680/560 ps, register port 2.0 ns | met | met | met | met | met | met; `reg_rst_n` 0.625 ns against both clocks, held high in shift | sign-off sdc, constrained, slack |
+| outline | 2:1, west to east, 53% starting utilization, frozen | die 319.896 x 162.000 um, 53.12% for the present netlist | same (frozen check) | same (frozen check), 53.14% for the patched netlist | release 1.1's (frozen check, floorplan check), 53.33% for its netlist, reported only | its own, fixed and locked: die 289.44 x 146.88 um, 2:1, 65.04% starting for its netlist against the derivative's own 65% | the base's, kept (frozen check), 65.03% starting for its netlist | goals; floorplan check |
+| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | met | met | sign-off routing; floorplan check |
+| static IR drop | at most 2.5% per rail | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.40% (16.8 mV) VDD, 1.90% VSS | 1.27% (8.9 mV) VDD, 1.11% VSS, its own bump array | 1.27% (8.9 mV), worst rail | sign-off ir, bump array of the integration notes |
+| clock-pin slew at TT | at most 60 ps | 30.1 ps | 30.7 ps | 30.7 ps | 27.7 ps | 32.0 ps | 32.0 ps | sign-off clocks |
+| SLVT share | at most 35% of cells | 0.6% (378 of 63,806); 4.4% at synthesis | 0.6% (378 of 64,266) | 0.6% (379 of 64,287) | 8.5% (5,460 of 64,280); 5.5% at synthesis | 5.1% (3,253 of 64,202); 4.3% at synthesis (2,360 of 54,807) | 7.1% of the final netlist; 4.4% at synthesis | own SLVT check on the synthesized and final netlists |
+| convolver accumulate | one-cycle loop | one-cycle loop, 888.0 ps of slack with ideal clocks | same logic | same logic | one-cycle loop, 734.2 ps of slack at 1.111 ns | one-cycle loop, 883.9 ps of slack | the base's logic, not run on the ECO | own accumulator-loop check on the synthesized netlist |
+| cycles per symbol, every input offered | 12,288 + 8,192/M = 16,384 | 16,287 | same RTL | 16,287 | 16,287 | 16,287 | 16,287 | testbench run workload |
+| decision loop, no contention | 12,900 + 8,192/M = 16,996 | 16,310 | same RTL | 16,310 | 16,310 (18.1 us) | 16,310 | 16,310 | testbench run loop |
+| convolver MACs M | 2 to 4 | 2 | 2 | 2 | 2 | 2 | 2 | testbench |
+| placed cells | about 50,000 | 63,806 (table by unit in the specification) | 64,266 | 64,287 | 64,280 | 64,202 | 65,947, of which 748 spare (10 used) | sign-off placement |
+| DRC, LVS, routing | no class beyond a stock block's; clean | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (109 of 544 windows) | pass (87 of 435 windows) | pass | sign-off drc, lvs, routing |
+| equivalence | netlist equal to the RTL | pass | pass | pass, final netlist proved equal to the patched RTL | pass, synthesis and final netlist proved equal to its RTL | pass, synthesis and final netlist proved equal to its RTL | pass, synthesis and final netlist proved equal to the patched RTL (untaken spare cells left out of the own proof) | sign-off equiv, rtl; own equivalence runs |
+| register-port reset with a commit waiting | an access in the first cycle after each reset is handled correctly | miss (reg_reset_commit) | miss (reg_reset_commit) | pass: reset_reg with the commit sweep on the patched RTL, synthesis and final netlist | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist at 1.111 ns (runs r14 and r15) | pass: reset_reg with the commit sweep on its RTL, synthesis and final netlist (run r18) | pass: reset_reg on the patched RTL, synthesis and final netlist (run r20) | testbench; sign-off bench and gatesim; runs r14 and r15 |
+| scan | every chain shifts | 8 chains pass | 8 chains pass | 8 chains pass, chain 3 of 1,591 and chain 7 of 85 flops | 8 chains pass, release 1.1's lengths | 8 chains pass, chains of 1,590 or 1,591 flops and 85 on reg_clk | 8 chains pass, the base's lengths (1,596 to 1,607 and 87 flops) | own scan shift on the final netlist |
+| banned cells | none in the ECO builds | 0 | 0 | 0 | 0 (synthesis, netlist, layout) | 0 (synthesis, netlist, layout) | 0 (synthesis, netlist, layout) | own banned-cell check |
+| wire capacitance | +12% M1 to M3, +6% M4 to M7 | 100.2 pF | 108.3 pF | 108.3 pF | 109.7 pF (updated kit) | 111.6 pF (updated kit) | 113.6 pF (updated kit) | sign-off parasitics at SS |
+| power on the workload |  | 81.1 mW at TT, macros estimated (integration notes, "Power budget") | 81.3 mW | 81.3 mW | 88.0 mW at 900 MHz | 81.6 mW | 81.7 mW | sign-off power |
+| resets released in either order | resets tested alone and together, at their minimum lengths and from a random start | no: `rst_n` no earlier than `reg_rst_n` | no | no | no | no | yes, with the power-up overlap of the interface specification: the order sweep of reset_both passes on the patched RTL, synthesis and final netlist and fails on release 1.1's RTL (run r20) | testbench; sign-off bench and gatesim |
 
 ## Building and testing
 
@@ -150,8 +182,9 @@ The tools the project needs are the machine's synthesis, place-and-route, simula
 [tools/README.rst](tools/README.rst)), Verilator, OpenROAD, KLayout, Python 3 with numpy and pytest, and the `signoff`
 command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off, for
 `signoff/isic.toml` (frozen build), `signoff/isic_eco.toml` (kit-updated build), `signoff/isic_reset_eco.toml`
-(release 1.1), `signoff/isic_900.toml` (the 900 MHz grade) and `signoff/isic_compact.toml` (the area-reduced
-derivative). Releases 1.1 to 1.3 also need `patch`.
+(release 1.1), `signoff/isic_900.toml` (the 900 MHz grade), `signoff/isic_compact.toml` (the area-reduced
+derivative's base) and `signoff/isic_compact_eco.toml` (its metal-only ECO build). Releases 1.1 to 1.4 also need
+`patch`.
 
 The test command, which CI runs, is:
 
@@ -168,17 +201,23 @@ the level, checks its constraints, macros and supplies, runs the floorplan check
 and the released pin order, and the same check on a copy one row taller and on a changed pin order, where it must
 fail, and runs sign-off's early check (lock included) on the placed design. After the unit checks and the source
 copies, four groups of steps run side by side: the function checks, those of the two source copies, isic's flow, and
-the grade's flow followed by the derivative's. On a clean clone of 654ee7f with HOME unset it passed its 26 steps in
-478 s on an otherwise idle machine, against the 20-minute aim of 1,200 s (run r18).
+the grade's flow followed by the derivative's. For release 1.4 it also writes the ECO level's source copy, runs sign-off's lock, design and bench checks on it,
+synthesizes it and runs sign-off's early check on that synthesis, checks the overflow reading on the router's output,
+runs the reset-order mutants, and runs the derivative's spare-cell checks on its placed design with their two failing
+copies. On a clean clone of cfbe70c with HOME unset it passed its 33 steps in 448 s, against the 20-minute aim of
+1,200 s (run r20).
 
 Where each level is checked: `isic` in CI (function, flow through placement, early check) and in `make signoff`;
 `isic_eco` in `make signoff` (it is the frozen build's routed database after the kit ECO, with no stage of its own to
 place); `isic_reset_eco` in CI (lock, design, bench on its source copy) and in `make signoff`; `isic_900` and
-`isic_compact` in CI (function on their source copies, flow through placement, early check) and in `make signoff`.
-Every level's whole sign-off and its release bars run in `make signoff` and `make release` only.
+`isic_compact` in CI (function on their source copies, flow through placement, early check, and for the derivative its
+spare-cell checks with their failing copies) and in `make signoff`; `isic_compact_eco` in CI (lock, design and bench
+on its own source copy, its synthesis, sign-off's early check on that synthesis, and the reset-order mutants), since
+its layout starts from the base's routed database, and in `make signoff`. Every level's whole sign-off and its release
+bars run in `make signoff` and `make release` only.
 
-`make signoff` rebuilds the five builds from the sources to GDS and their hand-off views, runs
-`signoff run --record` on the five levels and then the project's own checks (floorplan, scan shift through every
+`make signoff` rebuilds the six builds from the sources to GDS and their hand-off views, runs
+`signoff run --record` on the six levels one after another with the project's own checks beside them (floorplan, scan shift through every
 chain, SLVT share, accumulator loop, equivalence, four-state, banned cells, the worst-path and clock-tree reports and
 the power by unit of each ECO build). For release 1.1 these are the floorplan and chain checks on its final DEF, the
 scan shift and four-state runs on its final netlist, the banned-cell check on its synthesis and layout, and the
@@ -190,12 +229,14 @@ floorplan check against release 1.1's layout, also on a copy with the outline mo
 (`make grade-checks`). The derivative gets the same checks, with the floorplan check against its own outline, 65%
 and the released pin order, also on a copy one row taller and on a changed pin order, where it must fail
 (`make compact-checks`), and its worst-path and power-by-unit reports. `make release` then runs
-`signoff run --release` on the five levels, the release bars, under which nothing may be open. Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside:
+`signoff run --release` on the six levels, the release bars, under which nothing may be open. Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make views` (GDS aside:
 abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, stand-alone SDC by mode, pin order),
 `make kit-eco`, `make eco`, `make eco-gds`, `make views-eco`, `make reset-eco-source`, `make reset-eco-synth`,
 `make reset-eco`, `make reset-eco-gds`, `make views-reset-eco`, `make reset-eco-picture`, `make grade-synth`,
 `make grade-place`, `make grade-gds`, `make grade-views`, `make grade-picture`, `make grade-early`, `make compact-synth`,
 `make compact-place`, `make compact-route`, `make compact-gds`, `make compact-views`, `make compact-picture`,
-`make compact-early`, `make compact-checks`, `make check-banned`, `make timing-paths`,
+`make compact-early`, `make compact-checks`, `make compact-spares-picture`, `make compact-eco-source`,
+`make compact-eco-synth`, `make compact-eco`, `make compact-eco-gds`, `make compact-eco-views`, `make compact-eco-masks`,
+`make compact-eco-checks`, `make reset-order-mutants`, `make check-banned`, `make timing-paths`,
 `make pin-order`, `make equivalence`, `make check-floorplan`, `make power-by-unit` and `make picture`. Every
 stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
