@@ -290,7 +290,7 @@ signoff:
 	$(MAKE) reset-eco-gds views-reset-eco
 	$(MAKE) grade-gds grade-views
 	$(MAKE) compact-gds compact-views
-	$(MAKE) compact-eco-gds compact-eco-views compact-eco-masks
+	$(MAKE) compact-eco-synth compact-eco-gds compact-eco-views compact-eco-masks
 	@mkdir -p build/signoff; rm -f build/signoff/record.status; \
 	( status=0; \
 	  for level in isic isic_eco isic_reset_eco isic_900 isic_compact isic_compact_eco; do \
