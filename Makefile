@@ -1072,7 +1072,7 @@ compact-eco-routes-untouched: $(COMPACT_ECO_BUILD)/final.def $(COMPACT_BUILD)/fi
 	  grep '^FAIL' $(COMPACT_ECO_BUILD)/bad/def_routes.log; echo "route comparison with a rerouted net left off the list: FAIL as expected"; \
 	fi
 
-compact-eco-floorplan: $(COMPACT_ECO_BUILD)/final.def
+compact-eco-floorplan: $(COMPACT_ECO_BUILD)/final.def $(COMPACT_ECO_BUILD)/synth.v
 	$(COMPACT_FLOORPLAN_CHECK) CHECK_SPARES_USED=$(abspath $(COMPACT_ECO_BUILD)/reports/eco_update.txt) \
 	  CHECK_DEF=$(COMPACT_ECO_BUILD)/final.def CHECK_NETLIST=$(COMPACT_ECO_BUILD)/synth.v \
 	  ISIC_BUILD_DIR=$(abspath $(COMPACT_ECO_BUILD)) \
