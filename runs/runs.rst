@@ -240,6 +240,17 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 65,947 (748 spare, 10 of them used)
      - 9,905 (81.5 spare)
+   * - r21
+     - 38bffac, release 1.4, clean make signoff (make release not run)
+     - six builds to GDS and views in an empty build folder, identical to r18's and to r19's and r20's; SIGNOFF PASS at
+       all six levels; one own check stopped on build order (fixed in a6ea9e5)
+     - +20.7 (base; sign-off +28.5)
+     - 0
+     - +10.2 (sign-off +25.9 at SS, +9.9 at FF)
+     - none (base)
+     - 0
+     - 65,947 (748 spare)
+     - 9,905 (81.5 spare)
 
 The 900 MHz grade
 -----------------
@@ -306,4 +317,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
 :doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`, :doc:`r18_release_1_3`,
-:doc:`r19_spare_cells`, :doc:`r20_metal_eco`.
+:doc:`r19_spare_cells`, :doc:`r20_metal_eco`, :doc:`r21_release_1_4_signoff`.

@@ -38,21 +38,21 @@ isic_900,wire_length_um,626113
 isic_compact,bench_loop_cycles,16310
 isic_compact,bench_macs,2
 isic_compact,bench_symbol_cycles,16287
-isic_compact,cell_area_um2,9588.74
+isic_compact,cell_area_um2,9727.12
 isic_compact,core_area_um2,40646.7
 isic_compact,decision_loop_margin,686
 isic_compact,die_area_um2,42512.9
 isic_compact,excepted_endpoints,296
 isic_compact,exceptions,8
-isic_compact,hold_slack_ns,0.010255
+isic_compact,hold_slack_ns,0.009884
 isic_compact,max_delays_ns,1.25
 isic_compact,period_ns,1.25
-isic_compact,power_mw,81.5514
-isic_compact,setup_slack_ns,0.043262
+isic_compact,power_mw,81.7356
+isic_compact,setup_slack_ns,0.028521
 isic_compact,symbol_cycle_margin,97
 isic_compact,synth_cells,54807
-isic_compact,timed_endpoints,48909
-isic_compact,wire_length_um,617798
+isic_compact,timed_endpoints,49085
+isic_compact,wire_length_um,626660
 isic_compact_eco,bench_loop_cycles,16310
 isic_compact_eco,bench_macs,2
 isic_compact_eco,bench_symbol_cycles,16287
@@ -68,7 +68,7 @@ isic_compact_eco,period_ns,1.25
 isic_compact_eco,power_mw,81.7358
 isic_compact_eco,setup_slack_ns,0.02849
 isic_compact_eco,symbol_cycle_margin,97
-isic_compact_eco,synth_cells,54743
+isic_compact_eco,synth_cells,54303
 isic_compact_eco,timed_endpoints,49089
 isic_compact_eco,wire_length_um,626735
 isic_eco,bench_loop_cycles,16310

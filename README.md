@@ -21,16 +21,15 @@ five builds, in
 
 ## Status
 
-**Release 1.4 is built and signed off level by level, and its clean release run is still to come.** It gives the
-area-reduced derivative's base spare cells (`isic_compact`, run r19) and makes the first change of it in metal alone,
-the ECO build `isic_compact_eco` (run r20), which removes the rule that `rst_n` be released no earlier than
-`reg_rst_n` and is the build the modem's next die takes. In development builds, `signoff run` gave `SIGNOFF PASS` at
-the base (29 checks passed, commit 1dc5d83) and at the ECO build (29 passed, commit cfbe70c, whose record added the
-level's rows to runs/signoff.csv), and every own check of both passed. The four released levels' synthesized and
-final netlists and DEFs came out identical to run r18's after the layout scripts' changes of this release (run r20).
-A `make signoff` and `make release` from a fresh clone of one commit, with six levels, has not been run, so release
-1.4 is not released: the base's new figures are not yet in runs/signoff.csv, and no commit holds a clean run's
-verdicts. The figures below come from those two runs, beside release 1.3's (run r18):
+**Release 1.4 has passed `make signoff`, and its `make release` is still to come.** It gives the area-reduced
+derivative's base spare cells (`isic_compact`, run r19) and makes the first change of it in metal alone, the ECO build
+`isic_compact_eco` (run r20). The ECO removes the rule that `rst_n` be released no earlier than `reg_rst_n`, and it is
+the build that the modem's next die takes. A `make signoff` from a fresh clone of 38bffac with build/ empty (run r21)
+rebuilt all six levels and gave `SIGNOFF PASS` at each: `isic` (28 checks passed), `isic_eco` (29), `isic_reset_eco`
+(29), `isic_900` (29), `isic_compact` (28) and `isic_compact_eco` (29). The released levels' netlists and DEFs came out
+identical to run r18's, and their GDS too apart from the time stamps that r18's carried. One own check failed in that run, for build order only: the ECO's floorplan check ran
+before the ECO's synthesis existed. The Makefile is fixed, and the check passed on the same build. `make release` has
+not been run, so release 1.4 is not released. The figures below come from those two runs, beside release 1.3's (run r18):
 
 | figure | base with spare cells (r19) | ECO build (r20) | release 1.3 (r18) |
 |---|---|---|---|
