@@ -99,8 +99,9 @@ Tap sets
 A tap set is sent as one packet, h[1] to h[L] with L up to 128, each tap at delay 288 + m samples even for the
 long-prefix symbol. Its tuser is the index in the slot of the first symbol that should use it. For example, a set sent
 with tuser 7 becomes active at the convolution of the next symbol with index 7 and stays active until a later set
-replaces it. The tap stream accepts only one waiting set, so a second packet is held until the first becomes active. A
-set whose last beat arrives after the convolution of its symbol has started waits for the same index in the next slot.
+replaces it. The tap stream accepts only one waiting set, so a second packet is held, after at most two beats, until the
+first becomes active. A set whose last beat arrives after the convolution of its symbol has started waits for the same
+index in the next slot.
 
 Power
 -----

@@ -221,7 +221,9 @@ The streams follow AXI4-Stream with these rules:
 * A beat is transferred at a rising edge of ``clk`` where tvalid and tready are both high.
 * A source asserts tvalid without waiting for tready, and holds tvalid, tdata, tuser and tlast until the beat is
   transferred. The tone stream follows the same rule, except that a core reset can withdraw it (see "Resets").
-* The block may hold tready low in any cycle and may raise it without tvalid. A source may leave gaps anywhere in a
+* The block may hold tready low in any cycle and may raise it without tvalid. Each input stream enters through a
+  two-beat input register. Wherever this document says that a stream waits with tready low, tready falls only after
+  that register has taken up to two beats, which wait there and are not lost. A source may leave gaps anywhere in a
   packet.
 * tlast ends a packet. tkeep, tstrb, tid, tdest and twakeup are not used, and all beats are full beats.
 * The tuser of an input packet is taken from its first beat, and the tuser of later beats is ignored.
@@ -254,8 +256,10 @@ Three special cases keep the pairing in step:
   next symbol.
 * A symbol whose awaited packet is not offered for DEADLINE consecutive cycles is left uncorrected (FLAGS[9]). A cycle
   counts while the symbol is the oldest one still being paired, all its samples have been received, and tvalid of a
-  stream that it waits on is low. Any other cycle restarts the count. A packet for that symbol that comes later is
-  dropped as a mismatch.
+  stream that it waits on is low. Any other cycle restarts the count. The count starts two cycles after the symbol's
+  last sample is accepted, or after the padding of a short packet, one sample a cycle, so a packet first offered at
+  the (DEADLINE + 2)th clk edge after that sample is still used, and one offered later is not. A packet for that
+  symbol that comes later is dropped as a mismatch.
 
 For example, while symbol 6 is being paired the final stream should carry index 5 next. A final packet with index 9
 is dropped (FLAGS[1]). A final packet with index 6 shows that the final decisions of symbol 5 were lost, so symbol 6 is
@@ -280,10 +284,17 @@ TONE_SYMBOLS stays at 0 until the core is reset.
 Tap sets
 ~~~~~~~~
 
-Each tap packet delivers a set h[1..L]. A set with tuser u is the shadow set until the convolution of the first symbol
-with index u starts, and there it becomes the active set. If that symbol is not corrected, the set becomes active when
-its FFT starts. While a shadow set waits, ``s_tap_tready`` is low. After a core reset there is no active set, and
-symbols pass without correction until a set becomes active.
+Each tap packet delivers a set h[1..L]. The convolution of symbol u starts when its last IFFT (its first-pass IFFT if
+it has no predecessor) has taken its 4096th decision. A set that arrives while no other set waits applies to u if its
+last beat (the 128th of a longer packet) is accepted no later than the clk edge that takes that decision. For a full
+packet that is the edge of its 4096th beat, and a short packet's padding is taken one decision a cycle after its
+tlast. A later set waits for the next symbol with index u. From that edge to the end of the convolution, tap beats
+wait.
+
+A set with tuser u is the shadow set until the convolution of the first symbol with index u starts, and there it becomes
+the active set. If that symbol is not corrected, the set becomes active when its FFT starts. While a shadow set waits,
+``s_tap_tready`` is low. After a core reset there is no active set, and symbols pass without correction until a set
+becomes active.
 
 Decision loop length
 ~~~~~~~~~~~~~~~~~~~~
@@ -294,7 +305,7 @@ to the cycle in which the last tone of symbol n is transferred. The first-pass p
 the final packet starts, the final packet is offered without gaps, no other job waits and ``m_tone_tready`` stays high.
 At M = 2 with 128 taps the loop takes exactly 16,310 cycles on a normal-prefix symbol and 13,300 on a long-prefix one.
 With CONTROL[0] = 0 the FFT no longer waits for a convolution, and the loop of either kind of symbol takes exactly
-4,131 cycles.
+4,131 cycles. A tap set that becomes active at symbol n adds one cycle to each figure.
 
 Registers
 ---------
@@ -376,7 +387,9 @@ ignore writes, and any address not listed reads 0 and ignores writes.
    * - 9
      - A symbol was left uncorrected because a decision packet was lost or did not come within DEADLINE
 
-CONTROL[0] is sampled once per symbol, when the first beat of its sample packet is accepted.
+CONTROL[0] is sampled once per symbol, when the first beat of its sample packet enters the sample buffer. That is at
+the second clk edge after the beat is accepted, unless the beat waits in the input register behind the padding of a
+short packet or while both slots are in use.
 
 The host loads the twiddle table by writing TWIDDLE_ADDR = 0 and then 512 TWIDDLE_DATA words, T[0] to T[511] in
 order, as defined in the specification, section "Twiddle table and octant mapping". For example, T[0] is written as
@@ -393,6 +406,8 @@ The port uses a four-phase handshake on ``reg_clk``:
    ``reg_ack`` is high.
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host raises the next ``reg_req`` only after ``reg_ack`` is low.
+
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both low and ``reg_rst_n`` is high.
 
 The request crosses to the core through a two-flop synchronizer and the acknowledge returns through another. A write to
 TWIDDLE_DATA that commits a word lands in the macro only in a cycle in which the engine does not read it, and its
@@ -423,10 +438,11 @@ Where requests meet
    * - A tap packet while a shadow set waits
      - ``s_tap_tready`` stays low until the shadow set becomes active.
    * - A tap set and the convolution of symbol u
-     - A set whose last beat is accepted before that convolution starts applies to symbol u. A later one waits for the
-       next symbol with index u, one slot later.
+     - Decided at the clk edge given in "Tap sets": a set whose last beat is accepted by then applies to symbol u, and
+       a later one waits for the next symbol with index u, one slot later.
    * - Tap beats during a convolution
-     - The tap buffer has one port and the convolver reads it every cycle, so tap beats wait with tready low.
+     - The tap buffer has one port and the convolver reads it every cycle, so tap beats wait with tready low, over the
+       span given in "Tap sets".
    * - A twiddle commit and a running transform
      - The commit waits for a cycle in which the engine does not read the table, and the acknowledge waits with it. A
        transform that spans the commit uses old and new entries, so the table must be loaded while no stream traffic
@@ -436,7 +452,7 @@ Where requests meet
    * - A FLAGS event and a write of 1 to the same bit in one cycle
      - The set wins, and the bit reads 1.
    * - A CONTROL write while symbols are in flight
-     - Symbols whose sample packet has already started keep the old value.
+     - Symbols whose first sample has entered the sample buffer keep the old value.
    * - A DEADLINE write while a symbol waits
      - The new value applies from the next cycle. A symbol that has already waited at least that long is left
        uncorrected then.
@@ -467,9 +483,12 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 From the first cycle of the synchronized ``rst_n``, every ``s_*_tready`` and ``m_tone_tvalid`` is low and no beat is
-transferred. A tone packet in progress ends without its tlast, so the sink discards a packet of fewer than 4096 tones.
-Beats already accepted are discarded. Pending symbols, both sample slots, both tail regions, and the active and shadow
-tap sets are cleared, and the registers return to their reset values. The twiddle table is memory and is kept.
+transferred. A beat can still be transferred at the first three rising edges of ``clk`` after ``rst_n`` falls (four when
+the fall comes too close before the first edge to be sampled there). After ``rst_n`` rises, the first beat can be
+transferred at the fifth rising edge (the sixth in the same case). A tone packet in progress ends without its tlast, so
+the sink discards a packet of fewer than 4096 tones. Beats already accepted are discarded. Pending symbols, both sample
+slots, both tail regions, and the active and shadow tap sets are cleared, and the registers return to their reset
+values. The twiddle table is memory and is kept.
 
 After the reset ends, the first sample packet has no predecessor and no tap set is active. The first beat accepted on
 each stream is taken as the first beat of a packet. A source that was stopped in mid-packet must restart at a packet
@@ -480,11 +499,12 @@ then performed.
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the first cycle of the synchronized ``reg_rst_n``, ``reg_ack`` is low and no request is taken. The core domain is
-not disturbed. The streams keep running and the registers keep their values. An access that the core side had already
-taken is completed there exactly once, and its acknowledge is not given. An access that it had not taken is dropped.
-The host cannot tell which, so it repeats the access. Repeating is safe for all registers except TWIDDLE_DATA, where
-the load is restarted from a TWIDDLE_ADDR write.
+From the first cycle of the synchronized ``reg_rst_n``, ``reg_ack`` is low and no request is taken. ``reg_ack`` can
+still be high at the first three rising edges of ``reg_clk`` after ``reg_rst_n`` falls (four in the same case as in
+"Core reset alone"). The core domain is not disturbed. The streams keep running and the registers keep their values. An
+access that the core side had already taken is completed there exactly once, and its acknowledge is not given. An access
+that it had not taken is dropped. The host cannot tell which, so it repeats the access. Repeating is safe for all
+registers except TWIDDLE_DATA, where the load is restarted from a TWIDDLE_ADDR write.
 
 After the reset ends, a new request is passed to the core only once the core side of the handshake is idle, so its
 acknowledge can be late by the rest of an access that was in flight.
