@@ -251,6 +251,17 @@ its timing report; sign-off's figures are in the records). Cells exclude the 7,7
      - 0
      - 65,947 (748 spare)
      - 9,905 (81.5 spare)
+   * - r22
+     - 3d66f97, release 1.4, builds and make release on a new machine
+     - six builds to GDS and views in an empty build folder, identical to r21's but for the ECO level's synthesis (8
+       threads, r21 6); make release PASS at all six levels, every recorded figure unchanged; own checks PASS
+     - +20.7 (base; sign-off +28.5)
+     - 0
+     - +10.2 (sign-off +25.9 at SS, +9.9 at FF)
+     - none (base)
+     - 0
+     - 65,947 (748 spare)
+     - 9,905 (81.5 spare)
 
 The 900 MHz grade
 -----------------
@@ -317,4 +328,5 @@ Records: :doc:`r01_first_placement`, :doc:`r02_fast_corner_hold`, :doc:`r03_full
 :doc:`r05_grid_and_outline`, :doc:`r06_kit_update_eco`, :doc:`r07_first_clean_signoff`, :doc:`r08_release`,
 :doc:`r09_release_bars`, :doc:`r10_release_1_0_1`, :doc:`r11_release_1_1`, :doc:`r12_grade_closure`,
 :doc:`r13_release_1_2`, :doc:`r14_test_correction`, :doc:`r15_release_1_2_signoff`, :doc:`r16_compact_floorplan`, :doc:`r18_release_1_3`,
-:doc:`r19_spare_cells`, :doc:`r20_metal_eco`, :doc:`r21_release_1_4_signoff`.
+:doc:`r19_spare_cells`, :doc:`r20_metal_eco`, :doc:`r21_release_1_4_signoff`,
+:doc:`r22_release_1_4`.

@@ -21,15 +21,20 @@ five builds, in
 
 ## Status
 
-**Release 1.4 has passed `make signoff`, and its `make release` is still to come.** It gives the area-reduced
+**Release 1.4 is signed off.** It gives the area-reduced
 derivative's base spare cells (`isic_compact`, run r19) and makes the first change of it in metal alone, the ECO build
 `isic_compact_eco` (run r20). The ECO removes the rule that `rst_n` be released no earlier than `reg_rst_n`, and it is
 the build that the modem's next die takes. A `make signoff` from a fresh clone of 38bffac with build/ empty (run r21)
 rebuilt all six levels and gave `SIGNOFF PASS` at each: `isic` (28 checks passed), `isic_eco` (29), `isic_reset_eco`
 (29), `isic_900` (29), `isic_compact` (28) and `isic_compact_eco` (29). The released levels' netlists and DEFs came out
-identical to run r18's, and their GDS too apart from the time stamps that r18's carried. One own check failed in that run, for build order only: the ECO's floorplan check ran
-before the ECO's synthesis existed. The Makefile is fixed, and the check passed on the same build. `make release` has
-not been run, so release 1.4 is not released. The figures below come from those two runs, beside release 1.3's (run r18):
+identical to run r18's, and their GDS too apart from the time stamps that r18's carried. One own check failed in that
+run, for build order only: the ECO's floorplan check ran before the ECO's synthesis existed. The Makefile was fixed
+(bb1fc2d, a6ea9e5). On a new machine, a fresh clone of 3d66f97 then rebuilt the six levels, identical to r21's but for
+the ECO level's synthesis, which differs at another thread count and serves only sign-off's equivalence checks, and
+`make release` passed sign-off's release bars (`signoff run --release`, under which nothing may be open) at all six
+levels, with 29, 30, 30, 30, 29 and 30 checks passed and every recorded figure unchanged; the own checks passed beside
+it (run r22). The figures below come from runs r19 and r20, whose builds r21 and r22 reproduced, beside release 1.3's
+(run r18):
 
 | figure | base with spare cells (r19) | ECO build (r20) | release 1.3 (r18) |
 |---|---|---|---|
@@ -148,8 +153,10 @@ unless the last column names another source. Those of the three released builds 
 timed at 1.111 ns against the same limits with the core period and the longest crossing bound at 1.111 ns. The
 area-reduced derivative's figures come from run r18 (a `make signoff` from a fresh clone of 5b39840 with build/
 empty); its outline is its own, fixed for the smaller slot at 65% starting utilization, not the requirements' 53%. The
-ECO build's figures come from run r20, a development run of `signoff run` on its own, not yet from a clean release
-run; its base with spare cells is in the status above (run r19).
+ECO build's figures come from run r20, a development run of `signoff run` on its own; the clean runs r21
+(`make signoff`) and r22 (`make release`) gave the same sign-off figures, but for the count of the ECO level's
+synthesis (54,303 cells against 54,743), which differs with the synthesis's thread count. Its base with spare cells is
+in the status above (run r19).
 
 | target | limit | frozen build | kit-updated build | release 1.1 | 900 MHz grade | area-reduced derivative (release 1.3) | ECO build (release 1.4) | from |
 |---|---|---|---|---|---|---|---|---|
