@@ -284,12 +284,15 @@ TONE_SYMBOLS stays at 0 until the core is reset.
 Tap sets
 ~~~~~~~~
 
-Each tap packet delivers a set h[1..L]. The convolution of symbol u starts when its last IFFT (its first-pass IFFT if
-it has no predecessor) has taken its 4096th decision. A set that arrives while no other set waits applies to u if its
-last beat (the 128th of a longer packet) is accepted no later than the clk edge that takes that decision. For a full
-packet that is the edge of its 4096th beat, and a short packet's padding is taken one decision a cycle after its
-tlast. A later set waits for the next symbol with index u. From that edge to the end of the convolution, tap beats
-wait.
+Each tap packet delivers a set h[1..L]. The convolution of symbol u starts with the first IFFT or zero frame after its
+last IFFT (its first-pass IFFT if it has no predecessor). Without delay that frame starts when the last IFFT has taken
+its 4096th decision, at the clk edge of the packet's 4096th beat, or for a short packet one cycle after its tlast for
+each padded decision. A set that arrives while no other set waits applies to u if its last beat (the 128th of a longer
+packet) is accepted no later than that edge. Otherwise it waits for the next symbol with index u, unless the convolution
+starts later. That happens when the FFT of the symbol before takes the next frame, as it does when u has no predecessor
+and its IFFT directly follows the last IFFT of the symbol before, or when the last IFFT waits for room in the tone
+output buffer (see "``m_tone_tready`` low" in "Where requests meet"). A set accepted after the edge may then apply to u,
+but not one accepted after the first tone of u is offered. While the convolution runs, tap beats wait.
 
 A set with tuser u is the shadow set until the convolution of the first symbol with index u starts, and there it becomes
 the active set. If that symbol is not corrected, the set becomes active when its FFT starts. While a shadow set waits,
@@ -438,11 +441,10 @@ Where requests meet
    * - A tap packet while a shadow set waits
      - ``s_tap_tready`` stays low until the shadow set becomes active.
    * - A tap set and the convolution of symbol u
-     - Decided at the clk edge given in "Tap sets": a set whose last beat is accepted by then applies to symbol u, and
-       a later one waits for the next symbol with index u, one slot later.
+     - As given in "Tap sets". A set that misses symbol u waits for the next symbol with index u, one slot later.
    * - Tap beats during a convolution
-     - The tap buffer has one port and the convolver reads it every cycle, so tap beats wait with tready low, over the
-       span given in "Tap sets".
+     - The tap buffer has one port and the convolver reads it every cycle, so tap beats wait with tready low while the
+       convolution runs.
    * - A twiddle commit and a running transform
      - The commit waits for a cycle in which the engine does not read the table, and the acknowledge waits with it. A
        transform that spans the commit uses old and new entries, so the table must be loaded while no stream traffic

@@ -233,8 +233,8 @@ next, which drives the job order:
    decision packet of the symbol being paired is offered (the first-pass one when both are).
 #. After the second IFFT, the engine takes the next symbol's first-pass IFFT if it is offered. Otherwise it flushes
    with a zero frame, because d is complete only when output position 4095 has left.
-#. The convolution starts with the frame that follows the second IFFT and waits for each d word until it is written.
-   While it runs, only its own symbol's FFT may start.
+#. The convolution starts with the first IFFT or zero frame after its symbol's last IFFT and waits for each d word
+   until it is written. While it runs, only its own symbol's FFT may start.
 #. After the FFT the engine flushes unless a transform is offered, so the tones of a symbol always leave.
 
 Each frame carries an 8-bit tag from the sequencer through the engine to the tail pick-off and the tone output:
