@@ -79,6 +79,18 @@ define run_four_state
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' four_state.log
 endef
 
+# Core reset during the FFT read: the bench of tests/fft_read_reset on the RTL files $(1), run in the folder $(2). It
+# writes the simulator's exit status to $(2)/fft_read_reset.status and its log to $(2)/fft_read_reset.log, and the
+# caller judges both.
+define run_fft_read_reset
+	rm -rf $(2)
+	mkdir -p $(2)
+	cd $(2) && poppy sim --top isic_fft_read_reset_tb $(abspath $(1)) $(abspath $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)) \
+	  $(abspath tests/fft_read_reset/isic_fft_read_reset_tb.sv) +case_dir=$(abspath tests/cases/first) > fft_read_reset.log 2>&1; \
+	  echo $$? > fft_read_reset.status; \
+	  grep -E '^(reference trial|the trials|core reset|trial with|FFT-READ-RESET)|ERROR' fft_read_reset.log | head -n 30
+endef
+
 # Equivalence of a final netlist with the RTL
 # The RTL ties the scan outputs low and the chains drive them in the netlist, so they leave both designs, and the
 # reference's x values are not don't-cares (golden_x: free). $(1) is the netlist, $(2) the working folder.
