@@ -327,6 +327,8 @@ own-checks:
 	$(MAKE) acc-loop || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) fft-read-reset || status=1; \
+	$(MAKE) fft-read-reset-mutant || status=1; \
 	$(MAKE) check-banned || status=1; \
 	$(MAKE) reset-eco-checks || status=1; \
 	$(MAKE) open-edge-mutants || status=1; \
@@ -393,6 +395,32 @@ check-placed: $(BUILD)/place.def
 .PHONY: four-state
 four-state:
 	$(run_four_state)
+
+# Core reset during the FFT read of the sample buffer, at the ports: the bench of tests/fft_read_reset on the RTL, which
+# must pass, and on a copy of the RTL with the hand-made mutant that keeps fft_active through a core reset, which each
+# of the bench's three trials must catch after a reference trial that passes
+FFT_READ_RESET_MUTANT = tests/mutants/fft_read_reset_active_kept.patch
+FFT_READ_RESET_COPY = $(BUILD)/fft_read_reset_mutant
+
+.PHONY: fft-read-reset fft-read-reset-mutant
+fft-read-reset:
+	$(call run_fft_read_reset,$(RTL_FILES),$(BUILD)/fft_read_reset)
+	@test "$$(cat $(BUILD)/fft_read_reset/fft_read_reset.status)" = 0 \
+	  && grep -q '^FFT-READ-RESET PASS' $(BUILD)/fft_read_reset/fft_read_reset.log
+
+fft-read-reset-mutant:
+	rm -rf $(FFT_READ_RESET_COPY)
+	mkdir -p $(FFT_READ_RESET_COPY)
+	cp -r rtl $(FFT_READ_RESET_COPY)/
+	patch -p1 -F 0 -N --no-backup-if-mismatch -d $(FFT_READ_RESET_COPY) < $(FFT_READ_RESET_MUTANT)
+	$(call run_fft_read_reset,$(patsubst rtl/%,$(FFT_READ_RESET_COPY)/rtl/%,$(RTL_FILES)),$(FFT_READ_RESET_COPY)/run)
+	@log=$(FFT_READ_RESET_COPY)/run/fft_read_reset.log; \
+	  caught=$$(grep -cE '^trial with the reset [0-9]+ cycles before the first tone: [1-9][0-9]* errors' $$log); \
+	  if grep -q '^reference trial passed$$' $$log && grep -q '^FFT-READ-RESET FAIL' $$log && [ "$$caught" -eq 3 ]; then \
+	    echo "fft-read-reset-mutant: caught in 3 of 3 trials, as required"; \
+	  else \
+	    echo "fft-read-reset-mutant: FAIL, caught in $$caught of 3 trials after the reference trial"; exit 1; \
+	  fi
 
 ci:
 	bash scripts/ci.sh

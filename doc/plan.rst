@@ -1407,6 +1407,34 @@ reset, or clear it when the core reset ends. ``make reset-order-mutants`` builds
 reset_both and reset_reg on each, and fails unless the copy passes both and every mutant fails at least one. The
 second mutant is the one of design review row D1, for reset_reg's commit trials with a register-port reset alone.
 
+Core reset during the FFT read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of the twelve runs puts a core reset inside the FFT's read of the sample buffer. reset_core resets at the first
+transfer on each stream after the one before, and a symbol's first tone leaves only after its read has ended. A mutant
+whose core reset no longer clears ``fft_active`` in the sample buffer (line 245 of ``rtl/isic_sample_buffer.sv``
+emptied) therefore passed all twelve. The testbench is locked, so the test is a bench of the project's own,
+``tests/fft_read_reset/isic_fft_read_reset_tb.sv``. The simulator runs it on the RTL with case first
+(``make fft-read-reset``), in CI and among the own checks of ``make signoff``.
+
+Every trial starts from a core reset of the minimum length. From the 16th cycle after it the trial offers the case's
+sample packet, first-pass packet and tap set without gaps, with ``m_tone_tready`` high, so the block takes the same
+course in each trial. A reference trial measures the cycle of the symbol's first tone. The FFT reads the symbol one
+sample a cycle, and its first tone leaves a fixed latency after the last sample. Three trials therefore put a core
+reset 3,072, 2,048 and 1,024 cycles before that cycle and then offer the packets again. In each, the symbol's 4,096
+tones must match the case, with their tuser and tlast, and the first tone must leave in the measured cycle. At the end
+TONE_SYMBOLS must read 1 and FLAGS 0. The outcome is judged at the ports. The bench reads the sample buffer's
+``fft_active`` and ``read_word`` at each reset only to confirm that the reset meets the read with at least 64 of its
+512 words on either side.
+
+In the run of ``make fft-read-reset`` on the commit that added the bench, the first tone left 16,350 cycles after the
+packets started, and the three resets met the read at words 133, 261 and 389.
+
+``make fft-read-reset-mutant`` applies the mutant (``tests/mutants/fft_read_reset_active_kept.patch``) to a copy of
+the RTL. The reference trial must pass there and each of the three trials must fail. With the mutant the read goes on
+after the reset, and the next FFT takes what it fetched first. In the same run, all 4,096 tones of each trial differed
+from the case, and the first tone left 16 cycles early.
+
 Mutant draws
 ~~~~~~~~~~~~
 

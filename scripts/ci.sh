@@ -36,6 +36,8 @@ step model python3 -m pytest -q model
 step engine_unit bash tb/unit/run_engine.sh
 step datapath_unit bash tb/unit/run_conv.sh
 step four_state make four-state
+step fft_read_reset make fft-read-reset
+step fft_read_reset_mutant make fft-read-reset-mutant
 
 # Source copies and the kit copy, which the groups below share, made once before they start
 step sources make reset-eco-source grade-source kit-eco compact-eco-source

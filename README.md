@@ -196,7 +196,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the unit testbenches, a four-state run of the RTL, sign-off's function checks (testbench,
+It runs the model's tests, the unit testbenches, a four-state run of the RTL, the project's own bench of a core reset
+during the FFT read on the RTL and on a copy with its mutant, which that bench must catch, sign-off's function checks (testbench,
 coverage, mutants), the flow through placement with its gate on constraints, macros and supplies, the equivalence
 check, sign-off's early check on the placed design, and the project's own floorplan, SLVT, accumulator-loop and
 scan-shift checks. For release 1.1 it writes the patched copy of the RTL and testbench and runs sign-off's lock,
@@ -224,7 +225,8 @@ bars run in `make signoff` and `make release` only.
 
 `make signoff` rebuilds the six builds from the sources to GDS and their hand-off views, runs
 `signoff run --record` on the six levels one after another with the project's own checks beside them (floorplan, scan shift through every
-chain, SLVT share, accumulator loop, equivalence, four-state, banned cells, the worst-path and clock-tree reports and
+chain, SLVT share, accumulator loop, equivalence, four-state, the core reset during the FFT read with its mutant,
+banned cells, the worst-path and clock-tree reports and
 the power by unit of each ECO build). For release 1.1 these are the floorplan and chain checks on its final DEF, the
 scan shift and four-state runs on its final netlist, the banned-cell check on its synthesis and layout, and the
 equivalence of its synthesis and of its final netlist with the patched RTL (`make reset-eco-checks`), and the
@@ -243,6 +245,7 @@ abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, stand
 `make compact-place`, `make compact-route`, `make compact-gds`, `make compact-views`, `make compact-picture`,
 `make compact-early`, `make compact-checks`, `make compact-spares-picture`, `make compact-eco-source`,
 `make compact-eco-synth`, `make compact-eco`, `make compact-eco-gds`, `make compact-eco-views`, `make compact-eco-masks`,
-`make compact-eco-checks`, `make reset-order-mutants`, `make check-banned`, `make timing-paths`,
+`make compact-eco-checks`, `make reset-order-mutants`, `make fft-read-reset`, `make fft-read-reset-mutant`,
+`make check-banned`, `make timing-paths`,
 `make pin-order`, `make equivalence`, `make check-floorplan`, `make power-by-unit` and `make picture`. Every
 stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
