@@ -33,7 +33,8 @@ run, for build order only: the ECO's floorplan check ran before the ECO's synthe
 the ECO level's synthesis, which differs at another thread count and serves only sign-off's equivalence checks, and
 `make release` passed sign-off's release bars (`signoff run --release`, under which nothing may be open) at all six
 levels, with 29, 30, 30, 30, 29 and 30 checks passed and every recorded figure unchanged; the own checks passed beside
-it (run r22). The figures below come from runs r19 and r20, whose builds r21 and r22 reproduced, beside release 1.3's
+it (run r22). The own bench of a core reset during the FFT read and its mutant came after both runs (1d3988a). They have
+run in CI and on their own, not within a `make signoff`, and they change no input of sign-off. The figures below come from runs r19 and r20, whose builds r21 and r22 reproduced, beside release 1.3's
 (run r18):
 
 | figure | base with spare cells (r19) | ECO build (r20) | release 1.3 (r18) |
@@ -211,8 +212,8 @@ copies, four groups of steps run side by side: the function checks, those of the
 the grade's flow followed by the derivative's. For release 1.4 it also writes the ECO level's source copy, runs sign-off's lock, design and bench checks on it,
 synthesizes it and runs sign-off's early check on that synthesis, checks the overflow reading on the router's output,
 runs the reset-order mutants, and runs the derivative's spare-cell checks on its placed design with their two failing
-copies. On a clean clone of cfbe70c with HOME unset it passed its 33 steps in 448 s, against the 20-minute aim of
-1,200 s (run r20).
+copies. On a clean clone of 1d3988a with HOME unset it passed its 35 steps in 523 s, against the 20-minute aim of
+1,200 s, where run r20's clone of cfbe70c passed 33 in 448 s.
 
 Where each level is checked: `isic` in CI (function, flow through placement, early check) and in `make signoff`;
 `isic_eco` in `make signoff` (it is the frozen build's routed database after the kit ECO, with no stage of its own to
